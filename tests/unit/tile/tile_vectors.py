@@ -3,10 +3,12 @@
 
 import argparse
 import random
+import re
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[3]))
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT))
 
 from model.decoder import WindowDecoder  # noqa: E402
 
@@ -193,20 +195,32 @@ class Generator:
             cycle += 1
 
 
+def window_depth(package):
+    """WINDOW_DEPTH of the RTL package that the tile is built with."""
+    match = re.search(r"WINDOW_DEPTH\s*=\s*(\d+)", package.read_text())
+    if match is None:
+        raise SystemExit(f"no WINDOW_DEPTH in {package}")
+    return int(match[1])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("output", type=Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=3000)
-    parser.add_argument("--depth", type=int, default=8)
+    parser.add_argument("--package", type=Path, default=ROOT / "rtl" / "ufd_pkg.sv",
+                        help="RTL package whose WINDOW_DEPTH the vectors are made for")
+    parser.add_argument("--depth", type=int, help="window depth, by default the package's")
     parser.add_argument("--density", type=float, default=0.04)
     args = parser.parse_args()
 
-    generator = Generator(args.seed, args.depth, args.density)
+    depth = args.depth if args.depth is not None else window_depth(args.package)
+    generator = Generator(args.seed, depth, args.density)
     generator.run(args.cycles)
+    args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text("\n".join(generator.lines) + "\n")
-    print(f"{len(generator.lines)} cycles, {generator.drops} drops, {generator.volume_checks} volume checks, "
-          f"{generator.reset_cycles} reset cycles")
+    print(f"depth {depth}, {len(generator.lines)} cycles, {generator.drops} drops, "
+          f"{generator.volume_checks} volume checks, {generator.reset_cycles} reset cycles")
 
 
 if __name__ == "__main__":

@@ -132,7 +132,7 @@ module ufd_tile_tb;
     logic [31:0] value [11];
 
     if (!$value$plusargs("vectors=%s", path)) begin
-      path = "build/rtl_tile/tile_vectors.txt";
+      path = "build/unit/tile/tile_vectors.txt";
     end
     file = $fopen(path, "r");
     if (file == 0) begin

@@ -1,48 +1,58 @@
 #!/usr/bin/env bash
-set -euo pipefail
+# Unit tests of the top's units. `make unit-top` runs them in Poppy into build/unit/top.
+set -uo pipefail
 
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../../.." && pwd)
-OUT=${UNIT_OUT:-$ROOT/build/rtl_top/unit}
-CELLS=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+OUT=${UNIT_OUT:-$ROOT/build/unit/top}
+CELLS=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
 SEEDS=${UNIT_SEEDS:-1 2 3 4 5 6}
 RTL=${UNIT_RTL:-$ROOT/rtl}
+LIMIT=${UNIT_TIME_LIMIT:-600}
+# Poppy compiles and runs each test at once, called as UNIT_SIM -f LIST --top TB +ARGS.
+# UNIT_SIM=verilator builds each testbench with Verilator and runs the program instead.
+SIM=${UNIT_SIM:-poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --seed 1}
 
 if [ ! -f "$CELLS" ]; then
   echo "cell models not found: $CELLS"
   exit 1
 fi
-mkdir -p "$OUT"
+if [ -z "${SEEDS// /}" ]; then
+  echo "no seeds in UNIT_SEEDS"
+  exit 1
+fi
+mkdir -p "$OUT" || exit 1
 
 passed=0
 failed=0
 
-# Verilator builds each testbench, unless UNIT_SIM names another simulator, called as
-# UNIT_SIM -f LIST --top TB +ARGS
+# A missing source fails the test that reads it, in either simulator.
 build() {
   local tb=$1
   shift
   local list=$OUT/$tb.f
   printf '%s\n' "$RTL/ufd_pkg.sv" "$@" "$HERE/$tb.sv" > "$list"
   echo "-v $CELLS" >> "$list"
-  if [ -z "${UNIT_SIM:-}" ]; then
+  if [ "$SIM" = verilator ]; then
+    rm -rf "$OUT/obj_$tb"
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
       --top-module "$tb" -Mdir "$OUT/obj_$tb" -f "$list" > "$OUT/$tb.build.log" 2>&1 \
-      || { echo "build of $tb failed, see $OUT/$tb.build.log"; return 1; }
+      || echo "build of $tb failed, see $OUT/$tb.build.log"
   fi
 }
 
-# A test passes when its testbench prints PASS and exits 0
+# A test passes when its testbench exits 0 within LIMIT seconds and prints PASS. A case that could not be
+# written fails it.
 run() {
   local name=$1
   local tb=$2
   shift 2
   local log=$OUT/$name.log
   local status=0
-  if [ -z "${UNIT_SIM:-}" ]; then
-    timeout 600 "$OUT/obj_$tb/V$tb" "$@" > "$log" 2>&1 || status=$?
+  if [ "$SIM" = verilator ]; then
+    timeout "$LIMIT" "$OUT/obj_$tb/V$tb" "$@" > "$log" 2>&1 || status=$?
   else
-    timeout 600 $UNIT_SIM -f "$OUT/$tb.f" --top "$tb" "$@" > "$log" 2>&1 || status=$?
+    timeout "$LIMIT" $SIM -f "$OUT/$tb.f" --top "$tb" "$@" > "$log" 2>&1 || status=$?
   fi
   if [ $status -eq 0 ] && grep -q "^PASS" "$log"; then
     passed=$((passed + 1))
@@ -53,15 +63,28 @@ run() {
   fi
 }
 
+fail_case() {
+  failed=$((failed + 1))
+  echo "FAIL $1 (its case could not be written, see $2)"
+}
+
 # ROUND ASSEMBLER
 build tb_round_assembler "$RTL/ufd_clock_gate.sv" "$RTL/ufd_stream_in.sv" "$RTL/ufd_round_assembler.sv"
-python3 "$HERE/assembler_cases.py" "$OUT/assembler/directed" --directed > /dev/null
-run assembler_directed tb_round_assembler "+case=$OUT/assembler/directed"
-python3 "$HERE/assembler_cases.py" "$OUT/assembler/far" --far > /dev/null
-run assembler_far tb_round_assembler "+case=$OUT/assembler/far"
+assembler() {
+  local name=$1
+  local case=$OUT/assembler/$2
+  shift 2
+  rm -rf "$case"
+  if python3 "$HERE/assembler_cases.py" "$case" "$@" > "$OUT/$name.case.log" 2>&1; then
+    run "$name" tb_round_assembler "+case=$case"
+  else
+    fail_case "$name" "$OUT/$name.case.log"
+  fi
+}
+assembler assembler_directed directed --directed
+assembler assembler_far far --far
 for seed in $SEEDS; do
-  python3 "$HERE/assembler_cases.py" "$OUT/assembler/seed$seed" --seed "$seed" > /dev/null
-  run "assembler_seed$seed" tb_round_assembler "+case=$OUT/assembler/seed$seed"
+  assembler "assembler_seed$seed" "seed$seed" --seed "$seed"
 done
 
 # SEQUENCER
@@ -77,9 +100,13 @@ for seed in $SEEDS; do
 done
 
 # SPINE
-python3 "$HERE/flip_table.py" "$OUT/spine/flip_table.hex"
 build tb_spine_top "$RTL/ufd_clock_gate.sv" "$RTL/ufd_spine_top.sv"
-run spine tb_spine_top "+table=$OUT/spine/flip_table.hex"
+rm -f "$OUT/spine/flip_table.hex"
+if python3 "$HERE/flip_table.py" "$OUT/spine/flip_table.hex" > "$OUT/spine.case.log" 2>&1; then
+  run spine tb_spine_top "+table=$OUT/spine/flip_table.hex"
+else
+  fail_case spine "$OUT/spine.case.log"
+fi
 
 # ROUND TAGS AND FRAME
 build tb_frame "$RTL/ufd_clock_gate.sv" "$RTL/ufd_round_tags.sv" "$RTL/ufd_frame.sv"
