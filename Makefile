@@ -48,7 +48,7 @@ include tools/flow.mk
 -include flow/top/top.mk
 
 .PHONY: synth floorplan place cts grt route final ci-tile tile-early tile-signoff tile-views tile-timing tile-check \
-  tile-check-final tile-check-tracks tile-picture tile-vt-share tile-equiv
+  tile-check-final tile-check-tracks tile-picture tile-vt-share tile-equiv pin-order
 
 synth: $(TILE_RESULTS)/1_2_yosys.v
 
@@ -75,6 +75,12 @@ tile-views: $(TILE_VIEWS)/$(TILE_TOP).lef
 # upright and mirrored about the x axis.
 tile-check-tracks: $(TILE_VIEWS)/$(TILE_TOP).lef
 	tclsh scripts/check_link_tracks.tcl $< $(TILE_WORK)/final.def
+
+# The handed-over LEF's pins by edge, as drawn and mirrored about the x axis,
+# into doc/tile_pin_order.txt. It reads the view as it stands and remakes
+# nothing, so run tile-views first after a change to the tile.
+pin-order:
+	tclsh scripts/tile_pin_order.tcl $(TILE_VIEWS)/$(TILE_TOP).lef doc/tile_pin_order.txt
 
 # Timing of a stage in both modes at SS and FF, as tile-timing-4_cts or
 # tile-timing-6_final; tile-timing times the placement.

@@ -79,6 +79,128 @@ constant inputs that the top ties:
 across the 8 um channel, so the link wires run straight. The link inputs of a
 boundary side are ignored and are tied to 0.
 
+Tile pin order
+--------------
+
+``make pin-order`` reads the tile's handed-over LEF
+(``build/tile/views/ufd_tile.lef``) with ``scripts/tile_pin_order.tcl`` and
+writes ``doc/tile_pin_order.txt``. It lists every pin shape on each edge,
+with its layer and its offset along the edge, as drawn and as mirrored in
+the Z row, and a summary by bus. The full order is in that file. The table
+below is taken from it for the tile as drawn (X row), 76.68 x 91.53 um.
+Offsets are to the centre of each pin: along the left and right edges from
+the lower end, and along the bottom and top edges from the left end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order of offset
+     - Layer
+     - Offsets (um)
+   * - Left
+     - ``link_l_boundary`` (tied)
+     - M4
+     - 1.308
+   * - Left
+     - ``link_l_in[0]``, ``link_l_out[0]`` to ``link_l_in[130]``,
+       ``link_l_out[130]``, in turn
+     - M4
+     - 1.404 to 30.684
+   * - Left
+     - ``link_l_in[131]``, ``link_l_out[131]`` to ``link_l_in[575]``,
+       ``link_l_out[575]``, in turn
+     - M4 (537 pins) and M6 (353 pins)
+     - 30.740 to 90.132
+   * - Right
+     - ``link_r_boundary`` (tied)
+     - M4
+     - 1.308
+   * - Right
+     - ``link_r_out[0]``, ``link_r_in[0]`` to ``link_r_out[130]``,
+       ``link_r_in[130]``, in turn
+     - M4
+     - 1.404 to 30.684
+   * - Right
+     - ``link_r_out[131]``, ``link_r_in[131]`` to ``link_r_out[575]``,
+       ``link_r_in[575]``, in turn
+     - M4 (537 pins) and M6 (353 pins)
+     - 30.740 to 90.132
+   * - Bottom (spine)
+     - ``spine_rst``
+     - M5
+     - 2.556
+   * - Bottom (spine)
+     - ``spine_strip[0:1]`` (tied)
+     - M5
+     - 3.516 to 4.572
+   * - Bottom (spine)
+     - ``spine_cmd[0:2]``
+     - M5
+     - 6.204 to 8.892
+   * - Bottom (spine)
+     - ``spine_det_valid``
+     - M5
+     - 9.948
+   * - Bottom (spine)
+     - ``spine_det[0:9]``
+     - M5
+     - 10.908 to 22.620
+   * - Bottom (spine)
+     - ``clk``
+     - M5
+     - 23.676
+   * - Bottom (spine)
+     - ``spine_changed``, ``spine_active``, ``spine_flip_valid``
+     - M5
+     - 25.308 to 27.324
+   * - Bottom (spine)
+     - ``spine_flips[0:26]``
+     - M5
+     - 29.052 to 61.884
+   * - Bottom (spine)
+     - ``spine_volume[0:9]``
+     - M5
+     - 62.844 to 74.556
+   * - Top (far)
+     - ``ring_rst``, ``ring_sdi``, ``ring_capture``, ``ring_update``
+     - M5
+     - 3.996 to 18.972
+   * - Top (far)
+     - ``clk_ring``
+     - M5
+     - 23.580
+   * - Top (far)
+     - ``ring_sdo``, ``scan_en``
+     - M5
+     - 28.764, 33.372
+   * - Top (far)
+     - ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``, ``scan_out[3]``,
+       in turn
+     - M5
+     - 38.556 to 72.444
+
+Bus bits rise with the offset. Along the left and right edges every pin in
+the reserved band (y under 30.51 um) lies on M4. Above it M4 and M6 pins
+alternate irregularly, so the listing gives each bit's layer pin by pin. A
+pin and its partner across the channel lie at the same offset and on the
+same layer: ``link_r_out[b]`` faces the next tile's ``link_l_in[b]`` and
+``link_r_in[b]`` its ``link_l_out[b]``. On the spine edge the inputs lie
+left of ``clk`` and the outputs right of it.
+
+In the Z row, mirrored about the x axis, a pin at y lies at 91.53 - y. The
+left and right edges keep their pins in reverse order: the boundary inputs
+lie at the upper end (90.222 um), bit 575 at the lower end, and the M6 link
+pins between 1.398 and 60.790 um, away from the reserved band, which now
+lies along the top edge. The bottom and top edges swap at the same x
+offsets, so the spine pins and ``clk`` lie on the top edge, facing the top's
+logic, and the ring and scan pins on the bottom edge, facing the die edge.
+
+The supply pins are not in the order. They are the 11 M6 straps (6 VDD, 5
+VSS) from y = 31.428 to 85.476 um as drawn, which run the full width of the
+tile and reach both side edges between the M6 link pins. The listing gives
+them at its end.
+
 Resets and clocks
 -----------------
 
