@@ -59,6 +59,14 @@ proc sweep {flops column_width} {
   return $order
 }
 
+# Nets beside a scan port are named without brackets. A timer that reads a
+# tile's SPEF under an instance path can't match an escaped name such as
+# scan_in[3]_inner, so that net would be timed with no wire.
+proc port_net_name {bterm suffix} {
+  regsub -all {\[(\d+)\]} [$bterm getName] {_\1} name
+  return ${name}_$suffix
+}
+
 # PORT ENDS
 # Every scan port gets a buffer of its own, as the other switching ports have. A new buffer
 # starts at its pin and is legalized with the rest.
@@ -83,13 +91,13 @@ proc inner_input_net {bterm} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$bterm getName]_port"]
+    set net [odb::dbNet_create $block [port_net_name $bterm port]]
     $bterm connect $net
   }
   if {[llength [$net getITerms]]} {
     error "scan: [$bterm getName] already drives logic"
   }
-  set inner [odb::dbNet_create $block "[$bterm getName]_inner"]
+  set inner [odb::dbNet_create $block [port_net_name $bterm inner]]
   port_buffer $bterm $net $inner
   return $inner
 }
@@ -100,7 +108,7 @@ proc join_output {bterm last} {
   set block [ord::get_db_block]
   set tie_net [$bterm getNet]
   $bterm disconnect
-  set outer [odb::dbNet_create $block "[$bterm getName]_port"]
+  set outer [odb::dbNet_create $block [port_net_name $bterm port]]
   $bterm connect $outer
   port_buffer $bterm $last $outer
   if {$tie_net eq "NULL" || [llength [$tie_net getBTerms]]} {

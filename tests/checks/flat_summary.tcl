@@ -12,6 +12,7 @@ set merge [dict create]
 set spine [dict create]
 set region_slack [dict create]
 set unannotated [dict create]
+set unannotated_drivers [dict create]
 set notes {}
 foreach view $views {
   foreach mode $modes {
@@ -42,6 +43,10 @@ foreach view $views {
           }
           unannotated {
             dict set unannotated $view $mode $corner [lindex $line 4]
+          }
+          unannotated_driver {
+            regexp {^\S+ \S+ \S+ \S+ (.*)$} $line -> driver
+            dict lappend unannotated_drivers "$view $mode $corner" $driver
           }
           note {
             lappend notes [lrange $line 1 end]
@@ -99,17 +104,43 @@ foreach mode $modes {
 }
 
 # PARASITICS
-# The flat view may lack parasitics only where a level alone lacks them.
+# Every driver without parasitics in the flat view must lack them in its
+# level alone too. A tile's drivers are compared under their instance path.
+proc drivers_of {table view mode corner} {
+  if {[dict exists $table "$view $mode $corner"]} {
+    return [dict get $table "$view $mode $corner"]
+  }
+  return {}
+}
+
 foreach mode $modes {
   foreach corner $corners {
     if {![dict exists $unannotated flat $mode $corner] || ![dict exists $unannotated tile $mode $corner]
         || ![dict exists $unannotated top $mode $corner]} {
+      lappend faults "no annotation count in $mode at $corner"
       continue
     }
-    set levels [expr {8 * [dict get $unannotated tile $mode $corner] + [dict get $unannotated top $mode $corner]}]
-    set flat [dict get $unannotated flat $mode $corner]
-    if {$flat > $levels} {
-      lappend faults "$flat drivers without parasitics in the flat view in $mode at $corner, against $levels in the levels"
+    set alone [dict create]
+    foreach driver [drivers_of $unannotated_drivers tile $mode $corner] {
+      dict set alone tile $driver 1
+    }
+    foreach driver [drivers_of $unannotated_drivers top $mode $corner] {
+      dict set alone top $driver 1
+    }
+    set extra {}
+    foreach driver [drivers_of $unannotated_drivers flat $mode $corner] {
+      if {[regexp {^u_tile_[xz][0-3]/(.*)$} $driver -> inner]} {
+        set known [dict exists $alone tile $inner]
+      } else {
+        set known [dict exists $alone top $driver]
+      }
+      if {!$known} {
+        lappend extra $driver
+      }
+    }
+    if {[llength $extra]} {
+      lappend faults "[llength $extra] drivers without parasitics in the flat view alone in $mode at $corner:\
+        [join [lrange $extra 0 4] {, }]"
     }
   }
 }

@@ -81,11 +81,23 @@ if {$view eq "tile"} {
   }
 }
 
-# Drivers without parasitics, which the summary holds against the levels'
-# own counts to catch a SPEF that missed its instance.
-with_output_to_variable annotation [list report_parasitic_annotation]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  set unannotated 0
+# Drivers without parasitics, by name. The summary holds the flat view's list
+# against each level's own, because a SPEF read under an instance path can
+# miss single nets (escaped names) as well as a whole instance.
+with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
+set unannotated_drivers {}
+set listing 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} {
+    set listing 1
+  } elseif {[regexp {^Found} $line]} {
+    set listing 0
+  } elseif {$listing && [string trim $line] ne ""} {
+    lappend unannotated_drivers [string trim $line]
+  }
+}
+if {![info exists unannotated] || [llength $unannotated_drivers] != $unannotated} {
+  error "flat_timing: the annotation report lists [llength $unannotated_drivers] drivers, not the count it states"
 }
 
 # CONSTRAINTS
@@ -132,6 +144,9 @@ set setup [worst max]
 set hold [worst min]
 emit "slack $view $mode $corner setup [shown $setup] hold [shown $hold]"
 emit "unannotated $view $mode $corner $unannotated"
+foreach driver $unannotated_drivers {
+  puts $output "unannotated_driver $view $mode $corner $driver"
+}
 foreach note $notes {
   emit "note $view $mode $corner $note"
 }
