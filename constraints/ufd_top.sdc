@@ -40,8 +40,11 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk clk_ring}]
+# Views for the chip are written without drivers, which would count twice there.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk clk_ring}]
+}
 set_load 5 [all_outputs]
 
 # SYNDROME STREAMS

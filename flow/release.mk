@@ -33,7 +33,7 @@ handoff:
 	  lower=$$(echo $$corner | tr A-Z a-z); \
 	  cp build/signoff/ufd_tile/parasitics/$$corner.spef $(HANDOFF)/ufd_tile_$$lower.spef; \
 	  cp build/signoff/ufd_top/parasitics/$$corner.spef $(HANDOFF)/ufd_top_$$lower.spef; \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) VIEW_DB=$(HANDOFF_TOP_DB) VIEW_SDC=constraints/ufd_top.sdc \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF) VIEW_DB=$(HANDOFF_TOP_DB) VIEW_SDC=constraints/ufd_top.sdc SDC_WITHOUT_DRIVERS=1 \
 	    VIEW_SPEF=$(HANDOFF)/ufd_top_$$lower.spef \
 	    VIEW_LIBS="$$(ls $(TILE_LIB_DIR)/asap7sc7p5t_*_*VT_$${corner}_nldm_2*.lib*) $(TILE_LIB_DIR)/fakeram_256x128.lib build/tile/views/ufd_tile_$$lower.lib" \
 	    $(TILE_PNR) flow/top/views.tcl > $(HANDOFF)/ufd_top_views_$$corner.log 2>&1 \
