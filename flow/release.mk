@@ -4,12 +4,30 @@
 # sign-off's netlists and parasitics.
 .PHONY: signoff handoff
 
+SIGNOFF_THREADS := 8
+SIGNOFF_ARGS ?= --record
+SIGNOFF_CHECKS := check-reset-x check-scan check-flat-timing check-targets unit
+SIGNOFF_LOG := build/release
+
+# Every step after the layouts runs even when one before it fails, so that
+# one run lists every miss. The summary holds each step's exit status and
+# verdict, and the wall time.
 signoff:
+	mkdir -p $(SIGNOFF_LOG)
+	echo "start $$(date -u '+%F %T') UTC, commit $$(git rev-parse --short HEAD)" > $(SIGNOFF_LOG)/summary.txt
 	$(MAKE) final tile-views
-	signoff run signoff/ufd_tile.toml -j 8
+	status=0; signoff run signoff/ufd_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG)/ufd_tile.log 2>&1 \
+	  || status=$$?; echo "ufd_tile exit $$status: $$(tail -1 $(SIGNOFF_LOG)/ufd_tile.log)" >> $(SIGNOFF_LOG)/summary.txt
 	$(MAKE) top-final
-	signoff run signoff/ufd_top.toml -j 8
-	$(MAKE) check-reset-x check-scan check-flat-timing
+	status=0; signoff run signoff/ufd_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOG)/ufd_top.log 2>&1 \
+	  || status=$$?; echo "ufd_top exit $$status: $$(tail -1 $(SIGNOFF_LOG)/ufd_top.log)" >> $(SIGNOFF_LOG)/summary.txt
+	for check in $(SIGNOFF_CHECKS); do \
+	  status=0; $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOG)/$$check.log 2>&1 || status=$$?; \
+	  echo "$$check exit $$status" >> $(SIGNOFF_LOG)/summary.txt; \
+	done
+	echo "end $$(date -u '+%F %T') UTC" >> $(SIGNOFF_LOG)/summary.txt
+	cat $(SIGNOFF_LOG)/summary.txt
+	! grep -q -e ' exit [1-9]' -e 'SIGNOFF \(FAIL\|ERROR\|OPEN\)' $(SIGNOFF_LOG)/summary.txt
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels,
