@@ -11,7 +11,7 @@ CHECKS_TIMEOUT := timeout 900
 CHECKS_SIM := $(CHECKS_TIMEOUT) poppy sim --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS)
 CHECKS_PNR := $(CHECKS_TIMEOUT) /usr/local/bin/laypnr -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 
-.PHONY: check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan check-flat-timing
+.PHONY: check-reset-x check-reset-x-rtl check-reset-x-netlist check-scan check-flat-timing check-targets
 
 # CELL MODELS
 # The platform models only the R flavour. The L and SL cells share its
@@ -125,5 +125,52 @@ $(FLAT_REPORTS):
 check-flat-timing: $(FLAT_REPORTS)
 	tclsh $(CHECKS_SCRIPTS)/flat_summary.tcl $(FLAT_WORK) > $(FLAT_WORK)/summary.txt; \
 	  status=$$?; cat $(FLAT_WORK)/summary.txt; exit $$status
+
+# TARGETS
+# The customer's targets that sign-off doesn't measure, on the final layouts.
+# Every part runs and leaves its report and a row of the summary in
+# build/checks/targets. A part passes on exit 0 with its result line, so a
+# missing file or a script that stops fails it. The clock part times the
+# flat timing's inputs, FLAT_* above.
+TARGETS_WORK := $(CHECKS_WORK)/targets
+TARGETS_TILE_FLOORPLAN ?= $(CHECKS_HOME)/build/tile/results/asap7/ufd_tile/base/2_floorplan.odb
+TARGETS_TILE_DB ?= $(CHECKS_HOME)/build/tile/results/asap7/ufd_tile/base/6_final.odb
+TARGETS_TOP_DB ?= $(CHECKS_HOME)/build/top/results/asap7/ufd_top/base/6_final.odb
+TARGETS_TOP_CONFIG ?= $(CHECKS_HOME)/flow/top/config.mk
+TARGETS_BUMPS ?= $(CHECKS_HOME)/signoff/ufd_top_bumps.toml
+TARGETS_PARTS := vt_share_tile vt_share_top utilization_floorplan utilization_final clock_SS clock_FF bumps
+
+# $(call targets_part,NAME,RESULT,COMMAND): RESULT is a regular expression for
+# the result line of the report.
+targets_part = report=$(TARGETS_WORK)/$(1).txt; \
+  $(3) > $$report 2>&1; status=$$?; \
+  result=`grep -E -m1 '$(2)' $$report`; \
+  if [ $$status -eq 0 ] && [ -n "$$result" ]; then verdict=PASS; else verdict=FAIL; fi; \
+  printf '%-22s %-5s %s\n' $(1) $$verdict "$${result:-`tail -1 $$report`}" > $(TARGETS_WORK)/$(1).row
+
+targets_vt_share = CHECK_DB=$(1) $(CHECKS_PNR) $(CHECKS_HOME)/scripts/vt_share.tcl
+targets_utilization = CHECK_DB=$(1) CHECK_STAGE=$(2) $(CHECKS_PNR) $(CHECKS_SCRIPTS)/targets_utilization.tcl
+targets_clock = CLOCK_CORNER=$(1) CLOCK_LIBS="$(call flat_libs,$(1))" \
+  CLOCK_TILE_NETLIST=$(FLAT_TILE_NETLIST) CLOCK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  CLOCK_TILE_SPEF=$(subst CORNER,$(1),$(FLAT_TILE_SPEF)) CLOCK_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) \
+  CLOCK_SDC=$(CHECKS_HOME)/constraints/ufd_top.sdc $(CHECKS_PNR) $(CHECKS_SCRIPTS)/targets_clock.tcl
+
+check-targets:
+	@mkdir -p $(TARGETS_WORK) && rm -f $(TARGETS_WORK)/*.row
+	@echo "checks: targets"
+	@$(call targets_part,vt_share_tile,^SLVT share,$(call targets_vt_share,$(TARGETS_TILE_DB)))
+	@$(call targets_part,vt_share_top,^SLVT share,$(call targets_vt_share,$(TARGETS_TOP_DB)))
+	@$(call targets_part,utilization_floorplan,^utilization floorplan,\
+	  $(call targets_utilization,$(TARGETS_TILE_FLOORPLAN),floorplan))
+	@$(call targets_part,utilization_final,^utilization final,$(call targets_utilization,$(TARGETS_TILE_DB),final))
+	@$(call targets_part,clock_SS,^clock SS:,$(call targets_clock,SS))
+	@$(call targets_part,clock_FF,^clock FF:,$(call targets_clock,FF))
+	@$(call targets_part,bumps,^bumps:,CHECK_DB=$(TARGETS_TOP_DB) CHECK_CONFIG=$(TARGETS_TOP_CONFIG) \
+	  CHECK_BUMPS=$(TARGETS_BUMPS) $(CHECKS_PNR) $(CHECKS_SCRIPTS)/targets_bumps.tcl)
+	@cd $(TARGETS_WORK) && { printf '%-22s %-5s %s\n' part "" result; for part in $(TARGETS_PARTS); do \
+	    cat $$part.row 2>/dev/null || printf '%-22s %-5s %s\n' $$part FAIL "no result"; done; } > summary.txt; \
+	  cat summary.txt; \
+	  if awk 'NR > 1 && $$2 != "PASS" { failed = 1 } END { exit !failed }' summary.txt; then echo "targets: FAIL, see $(TARGETS_WORK)"; exit 1; fi; \
+	  echo "targets: PASS"
 
 .DEFAULT_GOAL := $(CHECKS_GOAL)
