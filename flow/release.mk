@@ -2,7 +2,7 @@
 # From a clean checkout: the tile to GDS and its views, its sign-off, the top
 # to GDS on those views, its sign-off, and the project's own checks on the
 # sign-off's netlists and parasitics.
-.PHONY: signoff handoff
+.PHONY: signoff handoff handoff-check
 
 SIGNOFF_THREADS := 8
 SIGNOFF_ARGS ?= --record
@@ -57,4 +57,23 @@ handoff:
 	    $(TILE_PNR) flow/top/views.tcl > $(HANDOFF)/ufd_top_views_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/ufd_top_views_$$corner.log; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
+
+# READ BACK
+# Each corner's Liberty in a session of its own with both LEFs, and both GDS
+# files in the layout viewer.
+PYTHON_EXE ?= /opt/eda/bin/python3
+HANDOFF_KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+handoff-check:
+	set -e; for corner in ss tt ff; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_LEVELS="ufd_tile ufd_top" KIT_LEFS="$(HANDOFF_KIT_LEFS)" \
+	    $(TILE_PNR) scripts/read_back_views.tcl > $(HANDOFF)/read_back_$$corner.log 2>&1 \
+	    || { grep -E '^(LEF|Liberty|read back)|rror' $(HANDOFF)/read_back_$$corner.log; exit 1; }; \
+	  grep -E '^(LEF|Liberty|read back)' $(HANDOFF)/read_back_$$corner.log; \
+	done
+	$(PYTHON_EXE) scripts/read_back_gds.py $(HANDOFF)/ufd_tile.gds ufd_tile $(HANDOFF)/ufd_tile.lef
+	$(PYTHON_EXE) scripts/read_back_gds.py $(HANDOFF)/ufd_top.gds ufd_top $(HANDOFF)/ufd_top.lef ufd_tile fakeram_256x128
