@@ -401,5 +401,13 @@ times the length, divided by twice the coverage times the width. At the
 planned 5 mW a tile (2.4 mA in the band) and about 0.46 ohm a square for
 M5, this gives about 3.8 mV at 6% coverage against the tile's 5.6 mV share,
 and 4.9 mV at the 4.6% of a narrower strap. The rails add under 0.1 mV and
-M5 between M6 straps under 0.3 mV. These figures are estimates until the
-tile's sign-off run gives the drop at the workload's power.
+M5 between M6 straps under 0.3 mV.
+
+The tile's sign-off run measured 0.855 mW at the densest workload, a sixth
+of the 5 mW the straps were sized for. The grid drops more for its current
+than the estimate above: 1.48 mV on VDD and 2.00 mV on VSS (0.29%), which
+is 2.3 mV a milliwatt on VSS against the 0.76 mV a milliwatt that 3.8 mV at
+5 mW implies. The band's cells draw 38% of the power, and the worst points
+of both rails lie in the band. The tile's share of 1.0% at 1.25 times the
+power therefore holds up to about 2.4 mW a tile, 2.8 times the measured
+power, and not up to the planned 5 mW (``runs/grid_ufd_tile.rst``).

@@ -201,14 +201,122 @@ VSS) from y = 31.428 to 85.476 um as drawn, which run the full width of the
 tile and reach both side edges between the M6 link pins. The listing gives
 them at its end.
 
-Resets and clocks
------------------
+Resets
+------
 
-Both resets are asserted asynchronously at the top ports and released through
-a reset synchronizer in each domain. Each tile receives registered copies
-(``spine_rst`` on ``clk``, ``ring_rst`` on ``clk_ring``). The top's clock tree
-is balanced against the tiles' clock-pin latency as the tile's Liberty view
-gives it.
+Both resets are asserted asynchronously at the top ports (``rst_n``,
+``rst_ring_n``, active low) and released through a reset synchronizer in
+each domain. Each tile receives registered copies (``spine_rst`` on
+``clk``, ``ring_rst`` on ``clk_ring``). While the core is in reset, and
+until it holds a configuration, stream words are discarded, and
+``corr_valid`` is 0 from the second rising edge of ``clk`` after ``rst_n``
+falls. The ring shifts and acts on its strobes from the third rising edge
+of ``clk_ring`` after ``rst_ring_n`` rises. :doc:`interface` gives the
+full rules.
+
+Clocks
+------
+
+The top's clock tree is balanced against the tiles' clock-pin latency as
+the tile's Liberty view gives it. The mean clock arrival at each level's
+registers, from its own clock port, as sign-off measured it on the final
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - ``ufd_tile``
+     - ``clk``
+     - 221 ps
+     - 154 ps
+     - 118 ps
+   * - ``ufd_tile``
+     - ``clk_ring``
+     - 99 ps
+     - 73 ps
+     - 58 ps
+   * - ``ufd_top``
+     - ``clk``
+     - 416 ps
+     - 300 ps
+     - 233 ps
+   * - ``ufd_top``
+     - ``clk_ring``
+     - 359 ps
+     - 256 ps
+     - 198 ps
+
+Timed flat, the tiles' link registers take their clock within 13 ps of
+each other between neighbours at SS and 6 ps at FF (``make
+check-targets``), against the 60 ps that the merge path allows.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the level's registers,
+so a parent that balances its tree to that arrival can use the figures as
+they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``ufd_tile``
+     - ``link_l_in``, ``link_r_in``
+     - 20, 250 ps
+     -
+   * - ``ufd_tile``
+     - ``link_l_out``, ``link_r_out``
+     -
+     - 0, 1,050 ps
+   * - ``ufd_tile``
+     - spine inputs and the boundary ties
+     - 20, 450 ps
+     -
+   * - ``ufd_tile``
+     - spine outputs
+     -
+     - 0, 800 ps
+   * - both
+     - ring ports
+     - 0, 4 ns
+     - 0, 4 ns
+   * - both
+     - ``scan_in``, ``scan_out``
+     - 0, 40% of the period
+     - 0, 40% of the period
+   * - ``ufd_top``
+     - ``syn*_valid``, ``syn*_data``
+     - 0, 560 ps
+     -
+   * - ``ufd_top``
+     - ``corr_ready``
+     - 0, 625 ps
+     -
+   * - ``ufd_top``
+     - ``corr_valid``, ``corr_data``, ``corr_overrun``
+     -
+     - 0, 625 ps
+
+The reset ports are bounded to one period of their own clock, and carry no
+hold check because the synchronizer releases the reset.
+
+Bumps
+-----
+
+The top's M9 carries a 50 um checkerboard of 16 um bumps, VDD and VSS
+alternating. Exactly one VDD and one VSS bump stand over each tile (``make
+check-targets``), so each tile draws on the bumps above it. The map and its
+feed points are written by ``flow/top/bumps.tcl`` into
+``signoff/ufd_top_bumps.toml``, and :doc:`floorplan` gives the positions.
 
 Power
 -----

@@ -68,3 +68,14 @@ clone of commit 00c1a69 with an empty ``HOME`` and the build
 folder linked to an empty folder. Every part passed, coverage and mutants
 included, in 14.1 minutes, with one whole sign-off of the tile running beside
 it.
+
+Run with the unit tests
+-----------------------
+
+``.ci/run`` was run again in a fresh clone at commit f4502fc, with ``HOME``
+empty, after ``make unit`` joined ``make ci``. It installed its packages,
+and every part passed: the model's 48 tests, the 30 unit tests, the top's
+lock, design, bench, coverage and mutants, the tile's flow through global
+placement with its checks and proof, and both early sign-off runs. The whole
+run took 12.7 minutes, with a whole sign-off of the top (8 cores) beside it
+and a load of 13 to 18 on 15 cores.
