@@ -13,3 +13,17 @@ ufd_tile,setup_slack_ns,0.03759
 ufd_tile,synth_cells,25044
 ufd_tile,timed_endpoints,12922
 ufd_tile,wire_length_um,228748
+ufd_top,bench_round_cycles_max,202
+ufd_top,cell_area_um2,2353.9
+ufd_top,core_area_um2,97222.9
+ufd_top,die_area_um2,98249.1
+ufd_top,excepted_endpoints,1488
+ufd_top,exceptions,9
+ufd_top,hold_slack_ns,0.008468
+ufd_top,max_delays_ns,11.25
+ufd_top,period_ns,1.25
+ufd_top,power_mw,16.207
+ufd_top,setup_slack_ns,0.062468
+ufd_top,synth_cells,8393
+ufd_top,timed_endpoints,27194
+ufd_top,wire_length_um,230634
