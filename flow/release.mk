@@ -2,7 +2,7 @@
 # From a clean checkout: the tile to GDS and its views, its sign-off, the top
 # to GDS on those views, its sign-off, and the project's own checks on the
 # sign-off's netlists and parasitics.
-.PHONY: signoff handoff handoff-check
+.PHONY: signoff release handoff handoff-check
 
 SIGNOFF_THREADS := 8
 SIGNOFF_ARGS ?= --record
@@ -26,6 +26,22 @@ signoff:
 	  echo "$$check exit $$status" >> $(SIGNOFF_LOG)/summary.txt; \
 	done
 	echo "end $$(date -u '+%F %T') UTC" >> $(SIGNOFF_LOG)/summary.txt
+	cat $(SIGNOFF_LOG)/summary.txt
+	! grep -q -e ' exit [1-9]' -e 'SIGNOFF \(FAIL\|ERROR\|OPEN\)' $(SIGNOFF_LOG)/summary.txt
+
+# RELEASE
+# make signoff, both levels again under the release bars, and the hand-off
+# views. The release runs write folders of their own, so that the views
+# and the top's levels check keep reading the sign-off runs.
+release:
+	$(MAKE) signoff
+	for level in ufd_tile ufd_top; do \
+	  status=0; signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) --release --out build/signoff/$$level.release \
+	    > $(SIGNOFF_LOG)/$$level.release.log 2>&1 || status=$$?; \
+	  echo "$$level release exit $$status: $$(tail -1 $(SIGNOFF_LOG)/$$level.release.log)" >> $(SIGNOFF_LOG)/summary.txt; \
+	done
+	$(MAKE) handoff
+	echo "release end $$(date -u '+%F %T') UTC" >> $(SIGNOFF_LOG)/summary.txt
 	cat $(SIGNOFF_LOG)/summary.txt
 	! grep -q -e ' exit [1-9]' -e 'SIGNOFF \(FAIL\|ERROR\|OPEN\)' $(SIGNOFF_LOG)/summary.txt
 
