@@ -26,3 +26,6 @@ top_route_trial,uncommitted,top,GDS (tile LEF with M6 pins moved by hand),+139.3
 top_route,uncommitted,top,GDS and sign-off (structure; crossings; levels; record fail),+140.6 ps,0 ps,+9.8 ps,0,0,2462.5 um2
 tile_m6_tracks,uncommitted,tile,GDS and sign-off,+37.6 ps,0 ps,+9.4 ps,0,0,3968.4 um2
 ci_clone,uncommitted,tile,detailed placement in CI (early sign-off of both levels passes),+1.3 ps,0 ps,+4.0 ps,-,-,3799.3 um2
+flat_timing_names,405ed36,both,flat timing on the flow's extraction (hold inside the tiles met),+25.2 ps,0 ps,+9.8 ps,-,-,-
+signoff_clean_tile,16007a4,tile,GDS and sign-off from a clean make signoff (SIGNOFF PASS),+37.6 ps,0 ps,+9.4 ps,0,0,3968.4 um2
+signoff_clean_top,16007a4,top,GDS and sign-off from a clean make signoff (SIGNOFF PASS),+62.5 ps,0 ps,+8.5 ps,0,0,2353.9 um2
