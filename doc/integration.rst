@@ -8,8 +8,8 @@ floorplan and grid in :doc:`floorplan`.
 Hand-off
 --------
 
-``make handoff`` builds the views of both levels from a clean checkout. They
-land in ``build/handoff/``.
+``make handoff`` collects the views of both levels after ``make signoff``
+and reads each back. They land in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -17,27 +17,40 @@ land in ``build/handoff/``.
    * - View
      - Tile
      - Top
+     - Made by
    * - GDS
      - ``ufd_tile.gds``
      - ``ufd_top.gds`` (tiles merged)
+     - each level's flow
    * - LEF
      - ``ufd_tile.lef``
      - ``ufd_top.lef``
+     - the final database, the tile's with its M6 opened over the band
    * - Liberty
-     - SS, TT and FF, each written in a session of its own
-     - SS, TT and FF
+     - ``ufd_tile_ss.lib``, ``_tt``, ``_ff``
+     - ``ufd_top_ss.lib``, ``_tt``, ``_ff``
+     - the final database with its own extraction, one corner a session,
+       from constraints without input drivers
    * - Netlist
      - ``ufd_tile.v``
      - ``ufd_top.v``
+     - the sign-off run
    * - Parasitics
-     - SPEF at each corner
-     - SPEF at each corner
+     - ``ufd_tile_ss.spef``, ``_tt``, ``_ff``
+     - ``ufd_top_ss.spef``, ``_tt``, ``_ff``
+     - the sign-off run
    * - Constraints
-     - ``constraints/ufd_tile.sdc``
-     - ``constraints/ufd_top.sdc``
+     - ``ufd_tile.sdc``
+     - ``ufd_top.sdc``
+     - ``constraints/``
 
-Timing views of the SRAMs are typical-only, so every figure that rests on
-them is an estimate.
+The kit has one set of RC rules, so a level's three SPEF files are the
+same. The timing views are written without the drivers that the
+constraints put on the inputs and clocks (``SDC_WITHOUT_DRIVERS``), so that
+the parent's own drivers are not counted twice. Each Liberty view is read
+back by the timer with both LEFs, in a session of its own, and must carry
+exactly the LEF's signal pins. Each GDS is read back by the layout viewer
+and must have the LEF's outline as its top cell.
 
 Tile instances
 --------------
@@ -326,3 +339,45 @@ lands M7 straps on them and carries the bump array on M8 and M9. The static
 drop limit of 3% of 0.7 V at 1.25 times the workload's power is shared as
 1.0% for a tile and 2.0% for the top. At 1.0 times the power these are 0.8%
 and 1.6%, which are the limits each level's sign-off run applies.
+
+Each level's sign-off run takes the power from the bench's densest-syndrome
+workload at the typical corner, and the drop from the real supply pins or
+bumps. ``scripts/grid_report.py`` reads that run and gives the figures at
+1.25 times the power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - VDD, 1.25 times
+     - VSS, 1.25 times
+     - Share
+     - Worst point
+   * - ``ufd_tile``
+     - 0.855 mW
+     - 0.265%
+     - 0.358%
+     - 1.0%
+     - in the reserved band (M5 alone), at a ring register on VSS
+   * - ``ufd_top``
+     - 16.21 mW
+     - 0.800%
+     - 0.707%
+     - 2.0%
+     - beside ``u_hist`` at the left end of the band
+
+Together the levels drop 1.07% of 0.7 V on either rail at 1.25 times the
+power, against 3%. The top counts each tile with its own run's power and
+adds 1.5 mW to each SRAM's own figure, so its drop near the SRAMs is read
+high. Details and drop maps are in ``runs/grid_ufd_tile.rst`` and
+``runs/grid_ufd_top.rst``.
+
+Estimates
+---------
+
+The SRAMs have a typical-only timing and power view. Every figure that
+touches them is an estimate: paths into and out of ``u_hist`` and
+``u_log``, the top's power and its drop, and the top's Liberty arcs that
+pass through the SRAMs. The tile holds no SRAM, so its figures are not
+estimates.
