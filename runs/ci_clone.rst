@@ -79,3 +79,6 @@ lock, design, bench, coverage and mutants, the tile's flow through global
 placement with its checks and proof, and both early sign-off runs. The whole
 run took 12.7 minutes, with a whole sign-off of the top (8 cores) beside it
 and a load of 13 to 18 on 15 cores.
+
+The same run at commit accfb13, beside the release run's design rule deck,
+passed in 12.4 minutes.
