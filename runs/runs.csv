@@ -29,3 +29,5 @@ ci_clone,uncommitted,tile,detailed placement in CI (early sign-off of both level
 flat_timing_names,405ed36,both,flat timing on the flow's extraction (hold inside the tiles met),+25.2 ps,0 ps,+9.8 ps,-,-,-
 signoff_clean_tile,16007a4,tile,GDS and sign-off from a clean make signoff (SIGNOFF PASS),+37.6 ps,0 ps,+9.4 ps,0,0,3968.4 um2
 signoff_clean_top,16007a4,top,GDS and sign-off from a clean make signoff (SIGNOFF PASS),+62.5 ps,0 ps,+8.5 ps,0,0,2353.9 um2
+release_1.0_tile,1b324c5,tile,GDS and sign-off under the release bars from a clean make release (SIGNOFF PASS),+37.6 ps,0 ps,+9.4 ps,0,0,3968.4 um2
+release_1.0_top,1b324c5,top,GDS and sign-off under the release bars from a clean make release (SIGNOFF PASS),+62.5 ps,0 ps,+8.5 ps,0,0,2353.9 um2
