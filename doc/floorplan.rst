@@ -357,6 +357,13 @@ the drop scales with the current, the grid holds the limit up to about 10 mW
 a tile. This is an estimate until the tile's own power and a routed top are
 known (``make top-ir``).
 
+The routed top's sign-off run, with each tile at its measured 0.855 mW and
+each SRAM at its typical figure plus 1.5 mW (16.21 mW in all), drops
+4.48 mV (0.64%) on VDD and 3.96 mV (0.57%) on VSS, at the left end of the
+band beside ``u_hist`` (``runs/grid_ufd_top.rst``). At 1.25 times the power
+that is 0.80% against the top's 2.0%. These figures are estimates, since
+the SRAMs have a typical view only.
+
 Tile power grid
 ---------------
 
