@@ -1,7 +1,7 @@
-Unit tests in Poppy
-===================
+Unit tests in the simulator
+===========================
 
-The unit tests of ``tests/unit`` ran in Poppy (2026-12-14) through the new
+The unit tests of ``tests/unit`` ran in the project's simulator through the new
 target ``make unit`` (``tools/unit.mk``), on the frozen RTL, from the working
 tree on commit 9611e3c. The target runs the tile's part (``unit-tile``) and
 the top's part (``unit-top``, through ``tests/unit/top/run_tests.sh``) one
@@ -11,7 +11,7 @@ file list, vector and case file to ``build/unit``.
 Fixes to the tests
 ------------------
 
-- The tile test failed in Poppy and in Verilator alike, with 279
+- The tile test failed in the simulator and in Verilator alike, with 279
   mismatches, the first at line 37 (``flags changed 1 active 1, model 0
   1``). ``tile_vectors.py`` made its vectors for a window of depth 8 by
   default, against ``WINDOW_DEPTH = 9`` in ``rtl/ufd_pkg.sv`` and the
@@ -22,12 +22,12 @@ Fixes to the tests
   names ``build/unit/tile/tile_vectors.txt``. The target passes the file
   with ``+vectors`` in any case.
 - ``run_tests.sh`` built with Verilator unless told otherwise. It now runs
-  Poppy by default (``UNIT_SIM=verilator`` builds with Verilator as
-  before), writes to ``build/unit/top``, counts a case that its generator
+  the simulator that make names in ``UNIT_SIM`` (``UNIT_SIM=verilator``
+  builds with Verilator as before), writes to ``build/unit/top``, counts a case that its generator
   could not write or a testbench that did not build as a failed test
   instead of stopping, and refuses an empty seed list.
 
-No test needed a construct that Poppy lacks, and no test falls back to
+No test needed a construct that the simulator lacks, and no test falls back to
 Verilator. The top's 28 tests also passed in Verilator 5.046, and the cell
 and tile tests did with the new vectors.
 
@@ -78,7 +78,7 @@ Wall time
 a load of about 3 on 15 cores, and 9.8 to 11.0 s in three earlier runs at a
 load of 10 to 13 from other runs. The tile's part takes about 4 s of it
 (the tile test 3.3 s), the top's 28 tests about 6 s. Each test runs
-Poppy on 4 threads, one test at a time.
+the simulator on 4 threads, one test at a time.
 
 Bad inputs
 ----------

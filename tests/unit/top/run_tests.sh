@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Unit tests of the top's units. `make unit-top` runs them in Poppy into build/unit/top.
 set -uo pipefail
 
 HERE=$(cd "$(dirname "$0")" && pwd)
@@ -9,9 +8,9 @@ CELLS=${CELL_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcel
 SEEDS=${UNIT_SEEDS:-1 2 3 4 5 6}
 RTL=${UNIT_RTL:-$ROOT/rtl}
 LIMIT=${UNIT_TIME_LIMIT:-600}
-# Poppy compiles and runs each test at once, called as UNIT_SIM -f LIST --top TB +ARGS.
-# UNIT_SIM=verilator builds each testbench with Verilator and runs the program instead.
-SIM=${UNIT_SIM:-poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps --seed 1}
+# The simulator compiles and runs each test at once, called as UNIT_SIM -f LIST --top TB +ARGS,
+# and make names it. UNIT_SIM=verilator builds each testbench with Verilator and runs the program instead.
+SIM=${UNIT_SIM:?UNIT_SIM names no simulator}
 
 if [ ! -f "$CELLS" ]; then
   echo "cell models not found: $CELLS"
