@@ -46,6 +46,7 @@ $(TILE_STAMPS)/%.md5: FORCE
 FORCE:
 
 include flow/eco/eco.mk
+include flow/power.mk
 include tools/flow.mk
 -include flow/top/top.mk
 
