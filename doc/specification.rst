@@ -465,6 +465,63 @@ effect while the ring is in reset. On leaving reset the ring domain sends
 the default configuration to the core with one handshake, and the core uses
 it from then on. Decoding goes on through a ring reset.
 
+Clock gates
+~~~~~~~~~~~
+
+A register group of the tile that changes in few cycles is clocked through a
+clock gate (``ufd_clock_gate``). Each gate is open in the cycle before every
+edge at which its registers can change, so the tile's ports behave exactly as
+without the gates. Every gate is also open while ``scan_en`` is 1, so the scan
+chains shift through it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enabled by
+   * - identity, one a layer
+     - the layer's ``id`` and ``pointer``
+     - reset, DROP or FLOOD replica
+   * - parity, one a layer
+     - the layer's ``parity`` and ``active``
+     - reset, DROP or SYNC replica
+   * - growth, one a layer
+     - the layer's ``growth``
+     - reset, DROP, GROW_WHOLE or GROW_HALF replica
+   * - defect, one a layer
+     - the layer's ``defect``
+     - reset or DROP replica
+   * - entry, one a queue entry
+     - the round queue entry
+     - a push into that entry
+   * - detector
+     - the spine detector register
+     - ``spine_det_valid``
+   * - command
+     - the command replicas and the registered DROP
+     - ``spine_rst`` or a command other than NOP, and the cycle after
+   * - queue
+     - the queue pointers, count and ``queue_overflow``
+     - ``spine_rst``, a push or a DROP
+   * - volume
+     - the layer sums of the volume adder
+     - growth gates open in the cycle before
+   * - window
+     - the window sum of the volume adder
+     - volume gate open in the cycle before
+   * - report
+     - ``spine_flips`` and ``spine_volume``
+     - ``spine_rst`` or a DROP
+   * - snapshot
+     - the ring status snapshot and its request
+     - ``spine_rst`` or the last request acknowledged
+
+Between valid words the detector register keeps the last one, and only a
+push reads it. After a scan shift the gated registers keep the shifted
+values until their gates open, so a core reset must follow scan before
+decoding resumes.
+
 Tile port budgets
 -----------------
 

@@ -100,6 +100,7 @@ module ufd_tile
     .clk_ring(clk_ring),
     .spine_rst(spine_rst),
     .ring_rst(ring_rst),
+    .scan_en(scan_en),
     .status_volume(spine_volume),
     .status_overflow(queue_overflow),
     .status_active(spine_active),

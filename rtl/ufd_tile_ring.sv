@@ -6,6 +6,7 @@ module ufd_tile_ring
   input  logic clk_ring,
   input  logic spine_rst,
   input  logic ring_rst,
+  input  logic scan_en,
   input  logic [VOLUME_WIDTH-1:0] status_volume,
   input  logic status_overflow,
   input  logic status_active,
@@ -22,11 +23,20 @@ module ufd_tile_ring
   logic acknowledge;
   logic acknowledge_synced;
 
-  always_ff @(posedge clk) begin
+  logic clk_snapshot;
+
+  ufd_clock_gate u_snapshot_gate (
+    .clk(clk),
+    .enable(spine_rst | (acknowledge_synced == request)),
+    .test_enable(scan_en),
+    .gated_clk(clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot) begin
     if (spine_rst) begin
       snapshot <= '0;
       request <= 1'b0;
-    end else if (acknowledge_synced == request) begin
+    end else begin
       snapshot <= {status_active, status_overflow, status_volume};
       request <= ~request;
     end

@@ -78,31 +78,61 @@ module ufd_tile_spine
   always_ff @(posedge clk) begin
     if (spine_rst) begin
       push <= 1'b0;
-      drop <= 1'b0;
     end else begin
       push <= spine_det_valid;
-      drop <= is_drop & (count_next != '0);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The detector register is clocked only with a valid word, so between words it holds the last one.
+  // Only a push reads it, in the cycle after it was loaded.
+  logic clk_detector;
+
+  ufd_clock_gate u_detector_gate (
+    .clk(clk),
+    .enable(spine_det_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_detector)
+  );
+
+  always_ff @(posedge clk_detector) begin
     detector <= spine_det;
   end
 
   // LAYER COMMAND REPLICAS
   // One copy a layer keeps each control net to about ten cells. The reset copy lets the cells leave
   // reset in the same cycle as the first command reaches them.
-  always_ff @(posedge clk) begin
+  // The replicas and drop are clocked when a command or reset arrives and in the cycle after, when
+  // they clear. In every other cycle they are 0 and stay 0.
+  logic command_arrives;
+  logic command_held;                                             // a command or reset arrived last cycle
+  logic clk_command;
+
+  assign command_arrives = spine_rst | (spine_cmd != CMD_NOP);
+
+  ufd_clock_gate u_command_gate (
+    .clk(clk),
+    .enable(command_arrives | command_held),
+    .test_enable(scan_en),
+    .gated_clk(clk_command)
+  );
+
+  always_ff @(posedge clk_command) begin
+    command_held <= command_arrives;
+  end
+
+  always_ff @(posedge clk_command) begin
     layer_rst <= {DEPTH{spine_rst}};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_command) begin
     if (spine_rst) begin
+      drop <= 1'b0;
       layer_drop <= '0;
       layer_flood <= '0;
       layer_sync <= '0;
       layer_grow_whole <= '0;
     end else begin
+      drop <= is_drop & (count_next != '0);
       layer_drop <= {DEPTH{is_drop & (count_next != '0)}};
       layer_flood <= {DEPTH{is_flood}};
       layer_sync <= {DEPTH{is_sync}};
@@ -112,7 +142,7 @@ module ufd_tile_spine
 
   logic [DEPTH-1:0] layer_grow;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_command) begin
     if (spine_rst) begin
       layer_grow <= '0;
     end else begin
@@ -152,8 +182,18 @@ module ufd_tile_spine
   end
 
   // ROUND QUEUE
-  // Entries hold data only, so they take no reset and are clocked one at a time on a push.
-  always_ff @(posedge clk) begin
+  // Entries hold data only, so they take no reset and are clocked one at a time on a push. The
+  // pointers, count and overflow flag change only on a reset, push or drop.
+  logic clk_queue;
+
+  ufd_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(spine_rst | push | drop),
+    .test_enable(scan_en),
+    .gated_clk(clk_queue)
+  );
+
+  always_ff @(posedge clk_queue) begin
     if (spine_rst) begin
       head <= '0;
       tail <= '0;
@@ -251,35 +291,74 @@ module ufd_tile_spine
     end
   end
 
+  // The growth registers change only on an edge where the growth gates are open, which all open
+  // together. Each adder stage is therefore clocked one cycle after the stage before it could change.
+  logic volume_load;                                              // growth gates were open
+  logic window_load;
+  logic clk_volume;
+  logic clk_window;
+
+  always_ff @(posedge clk) begin
+    volume_load <= layer_rst[0] | layer_drop[0] | layer_grow[0];
+    window_load <= volume_load;
+  end
+
+  ufd_clock_gate u_volume_gate (
+    .clk(clk),
+    .enable(volume_load),
+    .test_enable(scan_en),
+    .gated_clk(clk_volume)
+  );
+
+  ufd_clock_gate u_window_gate (
+    .clk(clk),
+    .enable(window_load),
+    .test_enable(scan_en),
+    .gated_clk(clk_window)
+  );
+
   // The newest layer has no up edges, so its sum is one bit narrower.
   for (genvar layer = 0; layer < DEPTH; layer++) begin : g_layer_volume
     localparam int WIDTH = layer == DEPTH - 1 ? LAYER_VOLUME_WIDTH - 1 : LAYER_VOLUME_WIDTH;
 
     logic [WIDTH-1:0] stored;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_volume) begin
       stored <= layer_sum[layer][WIDTH-1:0];
     end
 
     assign layer_volume[layer] = LAYER_VOLUME_WIDTH'(stored);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_window) begin
     window_volume <= window_sum;
   end
 
   // DROP REPORT
+  logic clk_report;
+
+  ufd_clock_gate u_report_gate (
+    .clk(clk),
+    .enable(spine_rst | drop),
+    .test_enable(scan_en),
+    .gated_clk(clk_report)
+  );
+
   always_ff @(posedge clk) begin
     if (spine_rst) begin
       spine_flip_valid <= 1'b0;
+    end else begin
+      spine_flip_valid <= drop;
+    end
+  end
+
+  always_ff @(posedge clk_report) begin
+    if (spine_rst) begin
       spine_flips <= '0;
       spine_volume <= '0;
     end else begin
-      spine_flip_valid <= drop;
-      if (drop) begin
-        spine_flips <= flips;
-        spine_volume <= window_volume;
-      end
+      spine_flips <= flips;
+      spine_volume <= window_volume;
     end
   end
 
