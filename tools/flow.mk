@@ -164,25 +164,52 @@ tile_equiv = tools/eqcheck/run.sh $(TILE_WORK)/eqcheck/$(1) $(2) $(TILE_TOP) $(T
 # own, repaired in one session with every corner where a timing failed, and
 # timed again if it changed. Settings are in flow/eco/eco.mk.
 # $(call eco,LEVEL,DATABASE,OUTPUT,SDC,FOLDER,THREADS), LEVEL tile or top.
-eco_pnr = $(PNR_EXE) -no_init -no_splash -threads $(1) -exit
-eco_inputs = ECO_CORNERS="$(ECO_CORNERS)" $(foreach name,$(ECO_CORNERS),ECO_LIBS_$(name)="$(call $(1)_libs,$(name))") \
+eco_pnr = $(PNR_EXE) -no_init -no_splash -threads $(if $(filter-out 1 2 3,$(1)),$(ECO_THREADS),$(1)) -exit
+
+# $(call eco_libs,LEVEL,CORNER,FOLDER) is the level's Liberty at CORNER, with
+# the mended sequential copies of FOLDER/liberty where FOLDER is given.
+eco_libs = $(foreach lib,$(call $(1)_libs,$(2)),$(if $(and $(3),$(findstring _SEQ_,$(lib))),$(3)/liberty/$(notdir $(lib)),$(lib)))
+eco_inputs = ECO_CORNERS="$(ECO_CORNERS)" $(foreach name,$(ECO_CORNERS),ECO_LIBS_$(name)="$(call eco_libs,$(1),$(name),$(2))") \
   ECO_RC="$(ECO_RC_$(1))" ECO_RCX=$(ECO_RCX)
 
+# $(call eco_liberty,LEVEL,FOLDER) writes the mended copies.
+eco_liberty = mkdir -p $(2)/liberty && \
+  $(foreach corner,$(ECO_CORNERS),$(foreach lib,$(call $(1)_libs,$(corner)),\
+  $(if $(findstring _SEQ_,$(lib)),$(eco_mend) $(lib) > $(2)/liberty/$(notdir $(lib)) &&))) true
+
+# $(call eco_layout,LEVEL,DATABASE,FOLDER,STAGE,THREADS) writes the DEF of
+# the database and, from it, OpenROAD's database and extraction, as
+# FOLDER/STAGE.def, .odb and .spef.
+eco_layout = ECO_DB=$(2) ECO_DEF=$(3)/$(4).def $(call eco_pnr,$(5)) $(ECO_HOME)/def.tcl > $(3)/$(4)_def.log 2>&1 \
+  || { tail -20 $(3)/$(4)_def.log; exit 1; }; \
+  ECO_LIBS="$(call eco_libs,$(1),SS,$(3))" ECO_LEFS="$(ECO_LEFS_$(1))" ECO_DEF=$(3)/$(4).def ECO_RC="$(ECO_RC_$(1))" \
+  ECO_RCX=$(ECO_RCX) ECO_SPEF=$(3)/$(4).spef ECO_ODB=$(3)/$(4).odb \
+  $(ECO_TIMER) $(ECO_HOME)/extract.tcl > $(3)/$(4)_extract.log 2>&1 || { tail -20 $(3)/$(4)_extract.log; exit 1; };
+
+# $(call eco_mode,LEVEL,SDC,FOLDER,STAGE,MODE,CORNERS) times one mode at the
+# corners side by side. A session leaves FOLDER/STAGE_MODE_CORNER.row and
+# .sdc only if it ends well.
+eco_mode = rm -f $(foreach corner,$(6),$(3)/$(4)_$(5)_$(corner).row); \
+  $(foreach corner,$(6),ECO_LIBS="$(call eco_libs,$(1),$(corner),$(3))" ECO_SDC=$(2) ECO_DIR=$(3) ECO_STAGE=$(4) \
+  ECO_MODE=$(5) ECO_CORNER=$(corner) $(ECO_TIMER) $(ECO_HOME)/time.tcl > $(3)/$(4)_$(5)_$(corner).log 2>&1 &) wait; \
+  $(foreach corner,$(6),test -s $(3)/$(4)_$(5)_$(corner).row || { tail -20 $(3)/$(4)_$(5)_$(corner).log; exit 1; };)
+
 # $(call eco_time,LEVEL,DATABASE,SDC,FOLDER,STAGE,THREADS), STAGE before or after.
-eco_time = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
-  $(call eco_inputs,$(1)) ECO_DB=$(2) ECO_SDC=$(3) ECO_DIR=$(4) ECO_STAGE=$(5) ECO_MODE=$(mode) ECO_CORNER=$(corner) \
-  $(call eco_pnr,$(6)) $(ECO_HOME)/time.tcl > $(4)/$(5)_$(mode)_$(corner).log 2>&1 \
-  || { tail -20 $(4)/$(5)_$(mode)_$(corner).log; exit 1; };))
+eco_time = $(call eco_layout,$(1),$(2),$(4),$(5),$(6)) \
+  $(foreach mode,$(ECO_MODES),$(call eco_mode,$(1),$(3),$(4),$(5),$(mode),$(ECO_CORNERS))) \
+  $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),cat $(4)/$(5)_$(mode)_$(corner).row >> $(4)/figures.txt;))
 
 # The output takes its name only once every timing after the repair passes,
 # so that a failed repair leaves no database for the stages behind.
 eco = rm -rf $(5) $(3).new && mkdir -p $(5) || exit 1; \
+  $(call eco_liberty,$(1),$(5)) || exit 1; \
   $(call eco_time,$(1),$(2),$(4),$(5),before,$(6)) \
-  $(call eco_inputs,$(1)) ECO_DB_IN=$(2) ECO_DB_OUT=$(3).new ECO_SDC=$(4) ECO_DIR=$(5) \
+  $(call eco_inputs,$(1),$(5)) ECO_DB_IN=$(2) ECO_DB_OUT=$(3).new ECO_SDC=$(4) ECO_DIR=$(5) \
   ECO_REPAIR_MODE=$(ECO_REPAIR_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) \
   ECO_DONT_USE="$(ECO_DONT_USE_$(1))" \
   $(call eco_pnr,$(6)) $(ECO_HOME)/repair.tcl > $(5)/repair.log 2>&1 || { tail -20 $(5)/repair.log; exit 1; }; \
   grep '^eco:' $(5)/repair.log; \
   if ! cmp -s $(2) $(3).new; then $(call eco_time,$(1),$(3).new,$(4),$(5),after,$(6)) fi; \
+  rm -f $(foreach stage,before after,$(5)/$(stage).odb $(5)/$(stage).def); \
   tclsh $(ECO_HOME)/summary.tcl $(5) > $(5)/summary.txt || { cat $(5)/summary.txt; exit 1; }; \
   cat $(5)/summary.txt && mv $(3).new $(3)

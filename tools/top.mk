@@ -47,3 +47,10 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(PROJECT_HOME)/constraints/ufd_top.sdc $
 # CLOCK TREE
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 TOP_CTS_ARGS := -max_skew 30
+
+# REPAIR
+# laypnr's hold repair also pads endpoints that already meet the hold margin,
+# unless -hold_missed_only is given: 1,000 of the 1,405 hold buffers on the
+# global routes of release 1.1 went to endpoints past the margin.
+export TOP_REPAIR_ARGS := -hold_missed_only
+export TOP_ROUTER_SETTINGS := $(PROJECT_HOME)/tools/hooks/top_repair.tcl
