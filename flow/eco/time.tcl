@@ -2,25 +2,31 @@ set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
 set stage $::env(ECO_STAGE)
 set folder $::env(ECO_DIR)
+set spef $folder/$stage.spef
+set name $folder/${stage}_${mode}_$corner
 
-foreach lib $::env(ECO_LIBS_$corner) {
+foreach lib $::env(ECO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(ECO_DB)
-foreach script $::env(ECO_RC) {
-  source $script
-}
-
-# PARASITICS
-# The constraints measure the mean clock arrival as they are read, so the
-# extracted wires are read both before and after them.
-set spef $folder/$stage.spef
-extract_parasitics -ext_model_file $::env(ECO_RCX)
-write_spef $spef
+read_db $folder/$stage.odb
 read_spef $spef
+
+# CONSTRAINTS
+# As the sign-off reads them: the helper first, the mode by name, the tree
+# built and the clocks propagated. The parasitics are read again, so that the
+# port loads reach the reduced nets.
+source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
-read_sdc $::env(ECO_SDC)
+set ::SIGNOFF_CORNER $corner
+source $::env(ECO_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 read_spef $spef
 
 # FIGURES
@@ -29,15 +35,19 @@ proc picoseconds {seconds} {
   format %.1f [sta::time_sta_ui $seconds]
 }
 
+# OpenROAD's own counters crash on a design without fanout limits, so the
+# violators are counted in the reports, as the sign-off reads them.
+proc violations {kind} {
+  with_output_to_variable text [list report_check_types -$kind -violators -no_line_splits]
+  regexp -all {\(VIOLATED\)} $text
+}
+
 set row [list $stage $mode $corner \
   [picoseconds [sta::worst_slack_cmd max]] [picoseconds [sta::total_negative_slack_cmd max]] \
   [sta::endpoint_violation_count max] \
   [picoseconds [sta::worst_slack_cmd min]] [picoseconds [sta::total_negative_slack_cmd min]] \
   [sta::endpoint_violation_count min] \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-set file [open $folder/figures.txt a]
-puts $file [join $row \t]
-close $file
+  [violations max_slew] [violations max_capacitance] [violations max_fanout]]
 puts "eco: [join $row { }]"
 
 # REPORTS
@@ -49,3 +59,75 @@ report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1
+
+# REFERENCE ARRIVALS
+# The rising edge of a clock at a reference register, early and late.
+proc arrival {clock pin} {
+  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "eco: no rising arrival of $clock at $pin: $text"
+  }
+  list $early $late
+}
+
+# RESOLVED CONSTRAINTS
+# The router counts a reference register's clock otherwise than OpenSTA, so
+# a router session of one corner must read each port delay as a plain
+# number: the budget plus (inputs) or minus (outputs) the arrival at the
+# reference register, late for -max and early for -min, at this corner.
+write_sdc -no_timestamp -digits 6 $name.written
+set file [open $name.written]
+set lines [split [read $file] \n]
+close $file
+set references {}
+set resolved {}
+set count 0
+set pattern {^(set_input_delay|set_output_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
+foreach line $lines {
+  if {![regexp $pattern $line -> command delay before pin after]} {
+    if {[string match *-reference_pin* $line]} {
+      error "eco: unreadable port delay: $line"
+    }
+    lappend resolved $line
+    continue
+  }
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $before -> clock]} {
+    error "eco: port delay without a clock: $line"
+  }
+  if {![dict exists $references $clock $pin]} {
+    dict set references $clock $pin [arrival $clock $pin]
+  }
+  lassign [dict get $references $clock $pin] early late
+  set words "$before$after"
+  set sides [regexp -all -inline -- {-max|-min} $words]
+  if {![llength $sides]} {
+    set sides {-max -min}
+  }
+  foreach side $sides {
+    set offset [expr {$side eq "-max" ? $late : $early}]
+    set value [expr {$command eq "set_input_delay" ? $delay + $offset : $delay - $offset}]
+    set flags $words
+    if {![string match "*$side *" $flags]} {
+      set flags "$side $flags"
+    }
+    lappend resolved [format "%s %.6f %s" $command $value [string trim $flags]]
+    incr count
+  }
+}
+
+set file [open $name.sdc w]
+puts $file "# [file tail $::env(ECO_SDC)] in $mode mode at $corner, port delays counted from these registers:"
+dict for {clock pins} $references {
+  dict for {pin times} $pins {
+    puts $file "#   $clock $pin, early [lindex $times 0], late [lindex $times 1]"
+  }
+}
+puts $file [join $resolved \n]
+close $file
+file delete $name.written
+puts "eco: $name.sdc, $count port delays resolved"
+
+# The row goes last, so that it stands only for a complete session.
+set file [open $name.row w]
+puts $file [join $row \t]
+close $file

@@ -78,7 +78,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # The ECO stage writes 5_4_eco.odb, which becomes 5_route.odb only where its content differs.
 # An unchanged layout then keeps the stages behind it.
 TOP_ECO := $(TOP_REPORTS)/eco
-TOP_ECO_VIEWS := $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/ufd_tile_$(corner).lib)
+TOP_ECO_VIEWS := $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/ufd_tile_$(corner).lib) $(TOP_TILE_VIEWS)/ufd_tile.lef
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(PROJECT_HOME)/constraints/ufd_top.sdc \
     $(TOP_CONFIG) $(TOP_ECO_VIEWS)
