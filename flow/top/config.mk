@@ -63,6 +63,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/post_global_place.tcl
 # Repair waits for the constraints to be read again behind the tree, so that the port budgets
 # count from the registers' mean clock arrival.
 export PRE_CTS_TCL = $(TOP_HOME)/pre_cts.tcl
+# Levels of the tree above their leaf buffer that feed the stream inputs' clock gates. Three
+# levels took the registers 74 ps ahead of the mean arrival at SS, past the 62.5 ps that
+# port registers may stand from it.
+export TOP_STREAM_CLOCK_LEVELS ?= 2
 export POST_CTS_TCL = $(TOP_HOME)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -70,6 +74,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Setup is repaired at SS and hold at FF, both with the tiles' own views.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
+
+# GLOBAL ROUTING
+# The stock repair on global routes is skipped, because it would time the ports against the
+# reference registers chosen before the clock nets had routes. The hook after global routing
+# repairs instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOME)/post_global_route.tcl
 
 # ROUTING
 # Signals stop at M7, since M8 and M9 carry only the bump grid.

@@ -62,6 +62,66 @@ foreach {pin root} $::sram_clocks {
   puts "clock: $sram behind a buffer of its own on [$feed getName], near leaf [$best getName]"
 }
 
+# STREAM INPUT GATES
+# The syndrome inputs may change right at the mean clock arrival, and the word
+# and offset registers behind the stream's clock gates take their clock about
+# 25 ps after it, so each input bit needed five or six hold buffers on a path
+# that is also the top's worst for setup. Each of these gates is fed from the
+# tree TOP_STREAM_CLOCK_LEVELS levels above its leaf buffer, so its registers
+# are clocked ahead of the mean and their inputs need no hold buffers.
+proc tree_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "clock: [$net getName] has no tree buffer $levels levels up"
+    }
+    set input [lindex [lmap iterm [[$driver getInst] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+    set net [$input getNet]
+  }
+  return $net
+}
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_stream_in.* [$inst getName]]} continue
+  set pin [$inst findITerm CLK]
+  set net [tree_above [$pin getNet] $::env(TOP_STREAM_CLOCK_LEVELS)]
+  $pin connect $net
+  puts "clock: [$inst getName] fed from [$net getName]"
+}
+
+# The offset registers of each stream sit on the ungated tree, so they get a
+# buffer of their own, fed one level higher still to make up for its delay.
+set offsets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stream_in\.g_stream\\?\[(\d)\\?\]\.offset_held} [$inst getName] -> stream]} {
+    dict lappend offsets $stream [$inst findITerm CLK]
+  }
+}
+if {[dict size $offsets] != 4} {
+  error "clock: offset registers found in [dict size $offsets] streams, not 4"
+}
+set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+dict for {stream pins} $offsets {
+  set net [tree_above [[lindex $pins 0] getNet] [expr {$::env(TOP_STREAM_CLOCK_LEVELS) + 1}]]
+  set buffer [odb::dbInst_create $block $master clkbuf_offset_$stream]
+  set branch [odb::dbNet_create $block clknet_offset_$stream]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  lassign {0 0} x y
+  foreach pin $pins {
+    $pin connect $branch
+    lassign [centre [[$pin getInst] getBBox]] pin_x pin_y
+    set x [expr {$x + double($pin_x) / [llength $pins]}]
+    set y [expr {$y + double($pin_y) / [llength $pins]}]
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "clock: [llength $pins] offset registers of stream $stream fed from [$net getName]"
+}
+global_connect
+
 # CONSTRAINTS
 # Read again behind the tree, so that each port delay takes the register nearest the mean
 # clock arrival as its reference.
@@ -70,7 +130,7 @@ read_sdc $::env(TOP_SDC_FILE)
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(TOP_REPAIR_ARGS)
 
 # RESET PORT BUFFERS
 # Sign-off wants a buffer at every port that switches. The reset ports have no input delay and

@@ -35,24 +35,61 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# CLOCK BRANCH OF A FLOP
+# The clock gate behind the flop's CLK pin, or the clock port where there is none. Flops of one
+# branch share their clock tree, so a chain that stays on one branch needs fewer hold buffers
+# than one that steps between branches, whose trees are balanced only coarsely.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "scan: no clock branch behind [$inst getName]"
+}
+
 # COLUMN ORDER
 # Flops are taken in columns about 5 um wide, from left to right, each column in the opposite
-# direction to the one before.
+# direction to the one before. Within a column the flops of one clock branch follow each other.
 proc sweep {flops column_width} {
   set columns {}
   foreach flop $flops {
     lassign [centre $flop] x y
-    dict lappend columns [expr {int($x / $column_width)}] [list $y $flop]
+    dict lappend columns [expr {int($x / $column_width)}] [list [clock_branch $flop] $y $flop]
   }
   set order {}
   set downward 0
+  set last ""
   foreach key [lsort -integer [dict keys $columns]] {
-    set column [lsort -integer -index 0 [dict get $columns $key]]
+    set column [lsort -integer -index 1 [dict get $columns $key]]
     if {$downward} {
       set column [lreverse $column]
     }
-    foreach entry $column {
-      lappend order [lindex $entry 1]
+    set branches [lsort -unique [lmap entry $column { lindex $entry 0 }]]
+    if {$last in $branches} {
+      set branches [concat [list $last] [lsearch -all -inline -not -exact $branches $last]]
+    }
+    foreach branch $branches {
+      foreach entry $column {
+        if {[lindex $entry 0] eq $branch} {
+          lappend order [lindex $entry 2]
+        }
+      }
+      set last $branch
     }
     set downward [expr {!$downward}]
   }
