@@ -31,28 +31,67 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# CLOCK BRANCH OF A FLOP
+# The clock gate behind the flop's CLK pin, or the clock port where there is
+# none. Flops of one branch share their clock tree, so a chain that stays on
+# one branch needs fewer hold buffers than one that steps between branches,
+# whose trees are balanced only coarsely.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set source [$driver getInst]
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      return [$source getName]
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "scan: no clock branch behind [$inst getName]"
+}
+
 # ROW ORDER
 # Flops are taken in rows of about three cell rows, each row in the opposite
-# direction to the one before.
+# direction to the one before. Within a row the flops of one clock branch
+# follow each other, starting with the branch the row before ended on.
 proc serpentine {flops row_height downward} {
   set rows {}
   foreach flop $flops {
     lassign [centre $flop] x y
-    dict lappend rows [expr {int($y / $row_height)}] [list $x $flop]
+    dict lappend rows [expr {int($y / $row_height)}] [list [clock_branch $flop] $x $flop]
   }
   set order {}
   set leftward 0
+  set last ""
   set keys [lsort -integer [dict keys $rows]]
   if {$downward} {
     set keys [lreverse $keys]
   }
   foreach key $keys {
-    set row [lsort -integer -index 0 [dict get $rows $key]]
+    set row [lsort -integer -index 1 [dict get $rows $key]]
     if {$leftward} {
       set row [lreverse $row]
     }
-    foreach entry $row {
-      lappend order [lindex $entry 1]
+    set branches [lsort -unique [lmap entry $row { lindex $entry 0 }]]
+    if {$last in $branches} {
+      set branches [concat [list $last] [lsearch -all -inline -not -exact $branches $last]]
+    }
+    foreach branch $branches {
+      foreach entry $row {
+        if {[lindex $entry 0] eq $branch} {
+          lappend order [lindex $entry 2]
+        }
+      }
+      set last $branch
     }
     set leftward [expr {!$leftward}]
   }
