@@ -73,12 +73,18 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb $(call tile_stamp,global_
 $(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_RESULTS)/5_1_grt.odb
 	$(TILE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
+# THRESHOLD VOLTAGE
+# Cells with setup slack to spare move to a higher threshold voltage on the
+# routed layout, which changes no wire.
+$(TILE_RESULTS)/5_4_vt.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(call tile_stamp,vt)
+	$(call vt_swap,tile,$<,$@,$(TILE_SDC),$(TILE_REPORTS)/vt,$(TILE_THREADS))
+
 # ECO
 # The ECO stage writes 5_4_eco.odb, which becomes 5_route.odb only where its
 # content differs. An unchanged layout then keeps the stages behind it.
 TILE_ECO := $(TILE_REPORTS)/eco
 
-$(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_3_fillcell.odb $(call tile_stamp,eco)
+$(TILE_RESULTS)/5_4_eco.odb: $(TILE_RESULTS)/5_4_vt.odb $(call tile_stamp,eco)
 	$(call eco,tile,$<,$@,$(TILE_SDC),$(TILE_ECO),$(TILE_THREADS))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_4_eco.odb
