@@ -31,6 +31,7 @@ TILE_SOURCES_floorplan = $(TILE_CONFIG) $(TILE_FLOORPLAN_SCRIPTS)
 TILE_SOURCES_global_place = $(TILE_GLOBAL_PLACE_SCRIPTS)
 TILE_SOURCES_cts = $(TILE_ROUTE_CONFIG) $(TILE_CTS_SCRIPTS) $(TILE_SDC)
 TILE_SOURCES_global_route = $(TILE_ROUTE_SCRIPTS)
+TILE_SOURCES_vt = $(VT_SCRIPTS) $(TILE_SDC) $(TILE_CONFIG)
 TILE_SOURCES_eco = $(ECO_SCRIPTS) $(TILE_SDC) $(TILE_CONFIG)
 TILE_SOURCES_export = flow/tile/export.tcl
 TILE_SOURCES_views = $(TILE_SDC) flow/tile/views.tcl flow/tile/plan.tcl
@@ -46,6 +47,8 @@ $(TILE_STAMPS)/%.md5: FORCE
 FORCE:
 
 include flow/eco/eco.mk
+include flow/eco/vt.mk
+include flow/eco/vt_trial.mk
 include flow/power.mk
 include tools/flow.mk
 -include flow/top/top.mk

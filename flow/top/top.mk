@@ -74,13 +74,18 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
+# THRESHOLD VOLTAGE
+$(TOP_RESULTS)/5_4_vt.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(VT_SCRIPTS) $(PROJECT_HOME)/constraints/ufd_top.sdc \
+    $(TOP_CONFIG) $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/ufd_tile_$(corner).lib)
+	$(call vt_swap,top,$<,$@,$(PROJECT_HOME)/constraints/ufd_top.sdc,$(TOP_REPORTS)/vt,$(TOP_THREADS))
+
 # ECO
 # The ECO stage writes 5_4_eco.odb, which becomes 5_route.odb only where its content differs.
 # An unchanged layout then keeps the stages behind it.
 TOP_ECO := $(TOP_REPORTS)/eco
 TOP_ECO_VIEWS := $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/ufd_tile_$(corner).lib) $(TOP_TILE_VIEWS)/ufd_tile.lef
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(PROJECT_HOME)/constraints/ufd_top.sdc \
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_4_vt.odb $(ECO_SCRIPTS) $(PROJECT_HOME)/constraints/ufd_top.sdc \
     $(TOP_CONFIG) $(TOP_ECO_VIEWS)
 	$(call eco,top,$<,$@,$(PROJECT_HOME)/constraints/ufd_top.sdc,$(TOP_ECO),$(TOP_THREADS))
 
