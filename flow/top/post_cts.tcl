@@ -91,7 +91,9 @@ foreach inst [$block getInsts] {
 }
 
 # The offset registers of each stream sit on the ungated tree, so they get a
-# buffer of their own, fed one level higher still to make up for its delay.
+# buffer of their own, fed from the same level as the gates. One level higher
+# took them 72.6 ps ahead of the mean arrival at SS, past the 62.5 ps that
+# port registers may stand from it.
 set offsets {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_stream_in\.g_stream\\?\[(\d)\\?\]\.offset_held} [$inst getName] -> stream]} {
@@ -103,7 +105,7 @@ if {[dict size $offsets] != 4} {
 }
 set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 dict for {stream pins} $offsets {
-  set net [tree_above [[lindex $pins 0] getNet] [expr {$::env(TOP_STREAM_CLOCK_LEVELS) + 1}]]
+  set net [tree_above [[lindex $pins 0] getNet] $::env(TOP_STREAM_CLOCK_LEVELS)]
   set buffer [odb::dbInst_create $block $master clkbuf_offset_$stream]
   set branch [odb::dbNet_create $block clknet_offset_$stream]
   $branch setSigType CLOCK
