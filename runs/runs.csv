@@ -34,3 +34,7 @@ release_1.0_top,1b324c5,top,GDS and sign-off under the release bars from a clean
 eco_trial_tile,uncommitted,tile,ECO stage at 20 ps hold uncertainty then GDS and the sign-off routing and timing groups (PARTIAL with 9 passed),+29.9 ps,0 ps,+17.1 ps,-,0,4039.0 um2
 release_1.1_tile,c7ab350,tile,GDS through the ECO stage and sign-off under the release bars from a clean make release (SIGNOFF PASS),+37.6 ps,0 ps,+9.4 ps,0,0,3968.4 um2
 release_1.1_top,c7ab350,top,GDS through the ECO stage and sign-off under the release bars from a clean make release (SIGNOFF PASS),+62.5 ps,0 ps,+8.5 ps,0,0,2353.9 um2
+release_1.2_first_tile,834af25,tile,GDS through the threshold-voltage and ECO stages at 20 ps margin and whole sign-off from a clean make release (SIGNOFF PASS),+16.3 ps,0 ps,+4.6 ps,0,0,3942.4 um2
+release_1.2_first_top,834af25,top,GDS and whole sign-off from a clean make release (FAIL: tile clock pins' minimum period by 15.4 ps and port skew; run stopped; slacks from the ECO stage's timing),+44.5 ps,0 ps,+2.0 ps,0,-,-
+signoff_1.2_tile,cceaa6a,tile,GDS through the threshold-voltage and ECO stages and whole sign-off in make signoff (SIGNOFF PASS) and under the release bars (SIGNOFF PASS),+31.5 ps,0 ps,+4.6 ps,0,0,3942.4 um2
+signoff_1.2_top,cceaa6a,top,GDS through the threshold-voltage and ECO stages and whole sign-off in make signoff (SIGNOFF PASS),+66.4 ps,0 ps,+2.3 ps,0,0,1905.6 um2
