@@ -90,3 +90,12 @@ At commit 5ad60b7, after ``check-probes`` joined ``make ci``, ``.ci/run``
 ran in a fresh clone with an empty environment apart from ``PATH`` and an
 empty ``HOME``. Every part passed, the eleven probe runs included
 (``check-probes: 11 passed, 0 failed``), in 12.3 minutes on an idle machine.
+
+Run on the recovery of 1.2
+--------------------------
+
+At commit cceaa6a ``.ci/run`` ran in a fresh clone with an empty ``HOME``,
+at the lowest scheduling priority beside the whole sign-off runs of ``make
+signoff``. Every part passed (``unit: PASS``, ``check-probes: 11 passed, 0
+failed``, the tile's equivalence proof exit 0, both early sign-off runs
+PARTIAL with nothing failed), in 15.3 minutes.
