@@ -61,6 +61,11 @@ across a tile edge +296.5 ps setup and +31.2 ps hold. The tile's worst hold
 path is the scan input ``scan_in[3]`` into ``u_ring.shift[0]`` (+4.6 ps).
 The tile's timing view states a minimum period of 1.243 ns for ``clk``.
 
+Mutants: 30 of 30 and 20 of 20 at the tile. At the top 29 of 30 and 20 of
+20: mutant 9 (``rtl/ufd_tile_ring.sv:79``, ``ring_rst`` stuck at 0 as the
+condition of ``shift <= '0``) survives. The line is unchanged since 1.1, and
+the bench is locked for this version, so it stands as a listed miss.
+
 ``make power-breakdown`` on these runs (``build/power``) split the power and
 counted the cells given in the README's table.
 
