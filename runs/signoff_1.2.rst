@@ -69,12 +69,27 @@ the bench is locked for this version, so it stands as a listed miss.
 ``make power-breakdown`` on these runs (``build/power``) split the power and
 counted the cells given in the README's table.
 
+Release bars and hand-off
+-------------------------
+
+After ``make signoff`` the top also ran under the release bars (on 12
+threads), and ``make handoff`` wrote every view and read it back::
+
+  ufd_top release: SIGNOFF PASS ufd_top: 31 passed; not applicable: frozen, antenna, rebuilt
+  read back SDC: ufd_top func SS setup sign-off 66.437 ps, hand-off SDC 66.436 ps, difference -0.001 ps: PASS (exit 0)
+  read back SDC: ufd_top func FF hold sign-off 2.311 ps, hand-off SDC 2.311 ps, difference -0.000 ps: PASS (exit 0)
+  read back: LEF and ss Liberty PASS
+
+Every step of ``make release`` has thus passed on commit cceaa6a, the top's
+``record`` check against the ``runs/signoff.csv`` that this run wrote
+included, but in the working tree and in several calls rather than as one
+run from a fresh clone.
+
 Not run
 -------
 
-- The top under the release bars, and ``make handoff`` with its read back.
-  Both belong to the release run of 1.2, which is still to be made from a
-  fresh clone.
+- One ``make release`` from a fresh clone of the commit, which makes the
+  release of 1.2 and its record ``release_1.2.rst``.
 - The first release run from a fresh clone of 834af25 stopped after the
   top's sign-off failed two checks (``recovery_1.2.rst``). The tile's
   sign-off in that run passed.
