@@ -85,11 +85,12 @@ Every step of ``make release`` has thus passed on commit cceaa6a, the top's
 included, but in the working tree and in several calls rather than as one
 run from a fresh clone.
 
-Not run
--------
+Not run in this record
+----------------------
 
-- One ``make release`` from a fresh clone of the commit, which makes the
-  release of 1.2 and its record ``release_1.2.rst``.
+- One ``make release`` from a fresh clone. It was run afterwards on
+  commit 98323cb, which differs from cceaa6a in records and documents only,
+  and gave the same layouts and figures (``release_1.2.rst``).
 - The first release run from a fresh clone of 834af25 stopped after the
   top's sign-off failed two checks (``recovery_1.2.rst``). The tile's
   sign-off in that run passed.
