@@ -418,16 +418,16 @@ bumps. ``scripts/grid_report.py`` reads that run and gives the figures at
      - 1.0%
      - in the reserved band (M5 alone), at a clock leaf buffer
    * - ``ufd_top``
-     - 13.61 mW
-     - 0.799%
-     - 0.691%
+     - 13.61 mW (estimate)
+     - 0.799% (estimate)
+     - 0.691% (estimate)
      - 2.0%
      - beside ``u_hist`` at the left end of the band
 
 Together the levels drop 1.03% of 0.7 V on VDD and 0.91% on VSS at 1.25
-times the power, against 3%. The top counts each tile with its own run's power and
-adds 1.5 mW to each SRAM's own figure, so its drop near the SRAMs is read
-high. Details and drop maps are in ``runs/grid_ufd_tile.rst`` and
+times the power, against 3% (an estimate, through the top's share). The
+top counts each tile with its own run's power and adds 1.5 mW to each
+SRAM's own figure, so its drop near the SRAMs is read high. Details and drop maps are in ``runs/grid_ufd_tile.rst`` and
 ``runs/grid_ufd_top.rst``.
 
 Estimates
