@@ -168,6 +168,67 @@ The first run of ``make eco-agree`` stopped when OpenROAD's
 limit. No row was written, and make stopped. The sessions now count the
 violators in ``report_check_types``, as the sign-off reports them.
 
+On the released layouts of 1.2
+------------------------------
+
+After the release of 1.2 (``release_1.2.rst``), ``make eco-agree`` ran in
+the release's clone on its own build, with the database that the ECO stage
+reads in 1.2, after the threshold-voltage stage::
+
+  make eco-agree ECO_AGREE_RELEASE=$PWD/build \
+    ECO_AGREE_TILE_DB=$PWD/build/tile/results/asap7/ufd_tile/base/5_4_vt.odb \
+    ECO_AGREE_TOP_DB=$PWD/build/top/results/asap7/ufd_top/base/5_4_vt.odb
+
+It compared the stage's figures with the release's ``make signoff`` runs.
+Both levels took 552 s, beside a CI run on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - tile, func
+     - +31.5
+     - +72.2
+     - +92.6
+     - +18.3
+     - +11.7
+     - +4.6
+   * - tile, shift
+     - +1037.5
+     - +1112.8
+     - +1152.3
+     - +18.3
+     - +11.7
+     - +4.6
+   * - top, func
+     - +66.4
+     - +247.8
+     - +343.3
+     - +23.1
+     - +11.2
+     - +2.3
+   * - top, shift
+     - +1022.6
+     - +1103.4
+     - +1144.1
+     - +23.1
+     - +11.2
+     - +2.3
+
+All 24 figures equal the sign-off's to 0.1 ps, and both databases passed
+through the stage unchanged::
+
+  agree: every tile figure within 1.0 ps of the sign-off
+  eco agree: tile passed through unchanged
+  agree: every top figure within 1.0 ps of the sign-off
+  eco agree: top passed through unchanged
+
 Not checked
 -----------
 

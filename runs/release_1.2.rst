@@ -117,6 +117,10 @@ sign-off runs, split the power and counted the cells as the README's table
 against 1.1 gives them; at each level the parts add up to the sign-off's
 power within 0.0001 mW.
 
+``make eco-agree`` on the release's layouts then found the ECO stage's
+setup and hold, in both modes at every corner, equal to the sign-off's to
+0.1 ps at both levels (``eco_timing.rst``).
+
 Own checks
 ----------
 
