@@ -99,3 +99,12 @@ at the lowest scheduling priority beside the whole sign-off runs of ``make
 signoff``. Every part passed (``unit: PASS``, ``check-probes: 11 passed, 0
 failed``, the tile's equivalence proof exit 0, both early sign-off runs
 PARTIAL with nothing failed), in 15.3 minutes.
+
+Run on release 1.2
+------------------
+
+At commit 1918b79, which holds the release's records on top of 98323cb,
+``.ci/run`` ran in a fresh clone with an empty ``HOME``, beside ``make
+eco-agree``. Every part passed (``unit: PASS`` with 28 passed,
+``check-probes: 11 passed, 0 failed``, the tile's equivalence proof exit 0,
+both early sign-off runs PARTIAL with nothing failed), in 13.1 minutes.
