@@ -13,7 +13,8 @@ TILE_LOGS := $(TILE_WORK)/logs/asap7/$(TILE_TOP)/base
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_FLOORPLAN_SCRIPTS := $(addprefix flow/tile/,plan.tcl tracks.tcl pins.tcl pdn.tcl band.tcl post_floorplan.tcl) \
   flow/scan/swap.tcl
-TILE_GLOBAL_PLACE_SCRIPTS := $(addprefix flow/tile/,post_global_place.tcl flow_checks.tcl) flow/scan/stitch.tcl
+TILE_GLOBAL_PLACE_SCRIPTS := $(addprefix flow/tile/,post_global_place.tcl flow_checks.tcl) flow/scan/stitch.tcl \
+  flow/spares/spares.tcl
 TILE_ROUTE_CONFIG := $(CURDIR)/flow/tile/route.mk
 TILE_CTS_SCRIPTS := $(addprefix flow/tile/,pre_cts.tcl post_cts.tcl)
 TILE_ROUTE_SCRIPTS := $(addprefix flow/tile/,pre_global_route.tcl post_global_route.tcl)
@@ -54,7 +55,8 @@ include tools/flow.mk
 -include flow/top/top.mk
 
 .PHONY: synth floorplan place cts grt route final ci-tile tile-early tile-signoff tile-views tile-timing tile-check \
-  tile-check-final tile-check-tracks tile-picture tile-picture-cells tile-vt-share tile-equiv pin-order grid-breakdown
+  tile-check-final tile-check-tracks tile-picture tile-picture-cells tile-spares tile-vt-share tile-equiv pin-order \
+  grid-breakdown
 
 synth: $(TILE_RESULTS)/1_2_yosys.v
 
@@ -129,6 +131,19 @@ tile-picture-cells: $(TILE_WORK)/final.def
 	$(PYTHON_EXE) scripts/layout_picture.py $< runs/tile_cells.png $(addprefix --lef ,$(TILE_PICTURE_LEFS)) \
 	  --window 5,28,10,34 --width 800
 
+# SPARES
+# Every register near a spare island on the final DEF, and the table of
+# spare cells that the next ECO starts from. tile-spares-STAGE
+# checks a stage's DEF, as tile-spares-3_place.
+TILE_SPARE_BOUND := 15
+TILE_SPARE_LEFS = $(addprefix --lef ,$(TILE_PICTURE_LEFS))
+
+tile-spares: tile-spares-6_final
+	python3 scripts/spares.py list $(TILE_RESULTS)/6_final.def $(TILE_SPARE_LEFS) --output $(TILE_WORK)/spares.txt
+
+tile-spares-%: $(TILE_RESULTS)/%.def
+	python3 scripts/spares.py check $< $(TILE_SPARE_LEFS) --bound $(TILE_SPARE_BOUND) --cover registers
+
 tile-vt-share: $(TILE_RESULTS)/3_place.odb
 	$(call tile_check,$<,placed,scripts/vt_share.tcl)
 
@@ -160,6 +175,8 @@ grid-breakdown:
 ci-tile: $(TILE_RESULTS)/3_3_place_gp.v
 	$(call tile_check,$(TILE_RESULTS)/2_floorplan.odb,floorplan,scripts/check_floorplan.tcl)
 	$(call tile_check,$(TILE_RESULTS)/3_3_place_gp.odb,placed,scripts/check_floorplan.tcl)
+	python3 scripts/spares.py check $(TILE_RESULTS)/3_3_place_gp.def $(TILE_SPARE_LEFS) --bound $(TILE_SPARE_BOUND) \
+	  --cover registers
 	$(call tile_equiv,global_place,$(TILE_RESULTS)/3_3_place_gp.v)
 -include flow/ci.mk
 include flow/eco/trial.mk

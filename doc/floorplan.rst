@@ -165,6 +165,174 @@ hold at FF, with 10 ps of hold margin. The reset ports keep a buffer of
 their own through every repair, since sign-off wants one at each port that
 switches.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a later functional fix
+can be made in metal only. ``flow/spares/spares.tcl`` makes them in each
+level's hook after global placement, once the scan chains are stitched, and
+detailed placement legalizes them with the rest. The settings are in each
+level's ``config.mk``. Each island holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Tile
+     - Top
+     - Inputs
+   * - ``inv``
+     - ``INVx1``
+     - 2
+     - 1
+     - tie-low
+   * - ``buf``
+     - ``BUFx2``
+     - 2
+     - 1
+     - tie-low
+   * - ``nand2``
+     - ``NAND2x1``
+     - 2
+     - 1
+     - tie-high
+   * - ``nor2``
+     - ``NOR2x1``
+     - 2
+     - 1
+     - tie-low
+   * - ``aoi21``
+     - ``AOI21x1``
+     - 1
+     - 1
+     - tie-low
+   * - ``oai21``
+     - ``OAI21x1``
+     - 1
+     - 1
+     - tie-high
+   * - ``xor2``
+     - ``XOR2x1``
+     - 1
+     - 1
+     - tie-low
+   * - ``mux``
+     - ``AO22x1``
+     - 1
+     - 1
+     - tie-low
+   * - ``muxsel``
+     - ``INVx1``
+     - 1
+     - 1
+     - tie-low
+   * - ``flop``
+     - ``SDFHx1``
+     - 1
+     - 1
+     - ``D``, ``SE``, ``SI`` tie-low, ``CLK`` on ``clk``
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - 1 each
+     -
+   * - cells per island
+     -
+     - 16
+     - 12
+     -
+
+The kit has no 2:1 mux. An ``AO22`` with the island's ``muxsel`` inverter
+on the select stands in for one. Every spare is RVT, because RVT leaks least
+of the kit's three threshold voltages and a spare leaks for the whole life
+of the chip before any fix uses it. A metal-only fix cannot change a cell's
+threshold voltage later, so a path through a spare runs at RVT speed.
+
+The gates, the ties and the two tie nets of each island are dont_touch, so
+no repair resizes, buffers or removes them, and the threshold-voltage stage
+skips them. The flop is not dont_touch, because the tree builder stops on a
+dont_touch sink (ODB-0370). It is RVT already, which the threshold-voltage
+stage never changes, since it only moves cells from SLVT to LVT and from
+LVT to RVT.
+
+The spare flop hangs on the root ``clk`` net, and the tree builder gives it a
+leaf like any register. Its ``SE`` and ``SI`` are tied low, so it joins no
+scan chain. We first tied its clock low, which costs no clock power, but the
+timer then reports an unclocked register, and the flow checks after global
+placement fail on it. A clocked spare costs one clock pin an island, 20 on a
+tile against its 2,614 registers.
+
+The islands stand on a grid over the area they serve, each at the middle of
+the bounding box of the cells it covers in its grid cell. The island then
+lies no farther from those cells than the middle of the grid cell would,
+and a grid cell with nothing to cover gets none. Distances are straight lines between
+cell centres and the middle of the island.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Covered cells
+     - Bound
+     - Area
+     - Grid
+     - Half diagonal of a grid cell
+   * - Tile
+     - every register
+     - 15 um
+     - core, 74.52 x 89.37 um
+     - 4 x 5, 18.63 x 17.87 um
+     - 12.9 um
+   * - Top
+     - every cell of its own logic, in the band
+     - 25 um
+     - band, 336.56 x 94.90 um
+     - 10 x 3, 33.66 x 31.63 um
+     - 23.1 um
+
+On the final layouts the worst distance is 12.53 um on the tile and
+21.99 um at the top (``runs/spares.rst``). Buffers are left out of the top's
+logic. The flow adds them at ports and in repair, after the islands are
+placed, and a fix can tap their nets at the logic on either side. Without
+that rule a repair buffer in the strip under ``u_log`` lay 27.5 um from its
+nearest island. The top's only cells outside the band are port buffers and
+the tie cells of the tile edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells
+     - Logic cells
+     - Share
+   * - Tile
+     - 20
+     - 320
+     - 24,887
+     - 1.3%
+   * - Top
+     - 29
+     - 348
+     - 8,400
+     - 4.1%
+   * - Chip, eight tiles and the top
+     - 189
+     - 2,908
+     - 207,496
+     - 1.4%
+
+The tile's count is set by the 1 to 2% of its logic that we aim for. The
+top's is set by the distance bound, because its logic lies thinly over the
+whole band. One grid cell of the top (column 2, row 1) holds no logic after
+global placement and gets no island.
+
+Note that the spares count as placed cells, not logic cells. They are not in
+the synthesized netlist, so the synthesized cell counts and the tile's
+starting utilization of 52% leave them out, and every count of placed cells
+includes them. On the tile they take 32.4 um2, 0.5% of the core.
+
 Routing
 -------
 

@@ -430,6 +430,44 @@ top counts each tile with its own run's power and adds 1.5 mW to each
 SRAM's own figure, so its drop near the SRAMs is read high. Details and drop maps are in ``runs/grid_ufd_tile.rst`` and
 ``runs/grid_ufd_top.rst``.
 
+Spare cells
+-----------
+
+Both levels hold islands of spare cells for a fix in metal only. The mix,
+the grid and the count are in :doc:`floorplan`. Every spare is named
+``spare_COLUMN_ROW_KIND_INDEX``, such as ``spare_2_3_nand2_1``, and each
+island's ties are ``spare_COLUMN_ROW_tiehi`` and ``_tielo`` on the nets
+``spare_COLUMN_ROW_high`` and ``_low``. Columns count from the left and
+rows from the bottom of the area the islands serve (the tile's core, the
+top's band), in the level's own coordinates. In the Z row of tiles, which
+is mirrored about the x axis, row 0 therefore lies at the tile's top edge.
+
+``make tile-spares`` and ``make top-spares`` check the final DEF of their
+level and write the table of its spares to ``build/tile/spares.txt`` and
+``build/top/spares.txt``: name, kind, cell, lower-left corner in um, and
+orientation. The check fails where a register of the tile lies more than
+15 um, or a cell of the top's logic (buffers left out) more than 25 um, from
+the middle of its nearest island. ``make tile-spares-3_place`` and ``top-spares-3_place``
+check a stage's DEF alike. The tile's floorplan check
+(``scripts/check_floorplan.tcl``, run by CI and ``make tile-check``) holds
+every spare input on its own island's ties, the gates and ties dont_touch,
+the flop free of it and outside the scan chains.
+
+A fix that uses a spare works as follows:
+
+- Clear dont_touch on the spare and on each tie net that loses or gains a
+  pin, since the database refuses to move a pin of a dont_touch cell
+  (ODB-0369, ODB-0370) or on a dont_touch net (ODB-0372, ODB-0373).
+- Move the inputs from the tie nets to the new nets and connect the output.
+  Inputs that the fix does not need stay tied.
+- For a mux, the select goes to ``A2`` of the ``AO22`` and to the input of
+  the island's ``muxsel`` inverter, whose output drives ``B2``. ``A1`` is
+  then the input taken when the select is 1, and ``B1`` the other.
+- The spare flop is already on a clock leaf. Only its ``D`` moves. ``SE``
+  and ``SI`` stay tied low, unless the fix also puts the flop into a chain.
+- Reroute only the nets whose pins changed, as the ECO stage does
+  (``flow/eco/repair.tcl``), and run the sign-off on the result.
+
 Estimates
 ---------
 

@@ -277,6 +277,9 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set first_stage [regexp {\.meta(\$|\[|$)} [$inst getName]]
   if {[string match SDFH* $master] && $first_stage} {
     fault "synchronizer first stage [$inst getName] is a scan flop"
@@ -315,6 +318,59 @@ for {set chain 0} {$chain < 4 && $stage in {placed routed}} {incr chain} {
 }
 if {$stage in {placed routed} && $chained != $scan_flops} {
   fault "$chained of $scan_flops scan flops are in chains"
+}
+
+# SPARES
+# Once placed, every island holds its own tie cells, every spare input but the
+# flop's clock sits on one of them, the gates and ties are dont_touch, and
+# the flop is not, since the tree builder must reach it.
+if {$stage in {placed routed}} {
+  set islands {}
+  set spares 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    incr spares
+    if {![regexp {^(spare_\d+_\d+)_[a-z0-9]+} $name -> island]} {
+      fault "spare $name is not named spare_COLUMN_ROW_KIND"
+      continue
+    }
+    dict incr islands $island
+    set flop [string match SDFH* [[$inst getMaster] getName]]
+    if {$flop == [$inst isDoNotTouch]} {
+      fault "spare $name [expr {$flop ? {is} : {is not}}] dont_touch"
+    }
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+      fault "spare $name is not placed"
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fault "spare input $name/$pin is open"
+      } elseif {$flop && $pin eq "CLK"} {
+        set driver [$net getFirstOutput]
+        set tied [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+        if {![llength [$net getBTerms]] && ($driver eq "NULL" || $tied)} {
+          fault "spare flop $name has no clock on [$net getName]"
+        }
+      } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ${island}_tie* [[$driver getInst] getName]]} {
+          fault "spare input $name/$pin is not tied in its island"
+        }
+      }
+    }
+  }
+  puts "spares: $spares cells in [dict size $islands] islands"
+  if {!$spares} {
+    fault "no spare cells"
+  }
 }
 
 # RESULT

@@ -42,6 +42,17 @@ export PLACE_DENSITY = 0.62
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
 export POST_GLOBAL_PLACE_TCL = $(TILE_HOME)/post_global_place.tcl
 
+# SPARES
+# A 4 x 5 grid over the 74.52 x 89.37 um core puts every register within
+# 12.9 um of an island, under the bound of 15 um with room for legalization.
+# Twenty islands of 16 cells are 320 cells, 1.3% of the 24,887 synthesized.
+export SPARE_AREA = core
+export SPARE_COVER = registers
+export SPARE_COLUMNS = 4
+export SPARE_ROWS = 5
+export SPARE_MIX = inv:2 buf:2 nand2:2 nor2:2 aoi21:1 oai21:1 xor2:1 mux:1 flop:1
+export SPARE_CLOCK = clk
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

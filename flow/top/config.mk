@@ -59,6 +59,18 @@ export BUMP_ORIGIN = 44.36 20.03
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/post_global_place.tcl
 
+# SPARES
+# The top's logic fills the band of 336.56 x 94.9 um between the rows of tiles. Three rows of
+# ten islands put every point of it within 23.1 um of an island, under the bound of 25 um.
+# Two rows would leave 23.7 um to the band's edges alone.
+export SPARE_AREA = band
+export SPARE_TILE_MASTER = ufd_tile
+export SPARE_COVER = logic
+export SPARE_COLUMNS = 10
+export SPARE_ROWS = 3
+export SPARE_MIX = inv:1 buf:1 nand2:1 nor2:1 aoi21:1 oai21:1 xor2:1 mux:1 flop:1
+export SPARE_CLOCK = clk
+
 # CLOCK TREE
 # Repair waits for the constraints to be read again behind the tree, so that the port budgets
 # count from the registers' mean clock arrival.

@@ -31,7 +31,7 @@ BAND_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_HOME)/flow/band/config.mk WORK_
 include $(PROJECT_HOME)/tools/top.mk
 
 .PHONY: top-synth top-floorplan top-place top-def top-timing top-ir top-picture top-cts top-grt \
-  top-route top-final top-early top-signoff top-picture-routed
+  top-route top-final top-early top-signoff top-picture-routed top-spares
 top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -50,7 +50,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(TOP_F
 	$(TOP_MAKE) do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_HOME)/post_global_place.tcl \
-    $(TOP_FLOW_HOME)/scan_stitch.tcl
+    $(TOP_FLOW_HOME)/scan_stitch.tcl $(PROJECT_HOME)/flow/spares/spares.tcl
 	$(TOP_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -143,6 +143,22 @@ top-timing-%: $(TOP_RESULTS)/%.odb
 	  $(call top_timing,$<,$(call top_stage,$*),$(mode),$(corner)) > $(TOP_REPORTS)/$*_timing_$(mode)_$(corner).txt \
 	  || { tail -20 $(TOP_REPORTS)/$*_timing_$(mode)_$(corner).txt; exit 1; };))
 	grep -h -A3 "^mode" $(TOP_REPORTS)/$*_timing_*_SS.txt $(TOP_REPORTS)/$*_timing_*_FF.txt
+
+# SPARES
+# Every cell of the top's own logic near a spare island on the final DEF, and the table of
+# spare cells. top-spares-STAGE checks a stage's DEF, as
+# top-spares-3_place.
+TOP_SPARE_BOUND := 25
+TOP_SPARE_LEFS = $(addprefix --lef ,$(PICTURE_LEFS) $(TOP_TILE_VIEWS)/ufd_tile.lef)
+
+top-spares: $(TOP_WORK)/final.def
+	python3 $(PROJECT_HOME)/scripts/spares.py check $< $(TOP_SPARE_LEFS) --bound $(TOP_SPARE_BOUND) --cover logic \
+	  --band ufd_tile
+	python3 $(PROJECT_HOME)/scripts/spares.py list $< $(TOP_SPARE_LEFS) --output $(TOP_WORK)/spares.txt
+
+top-spares-%: $(TOP_RESULTS)/%.def
+	python3 $(PROJECT_HOME)/scripts/spares.py check $< $(TOP_SPARE_LEFS) --bound $(TOP_SPARE_BOUND) --cover logic \
+	  --band ufd_tile
 
 # Static drop of the placed top from its bumps, with each tile at TOP_TILE_MW.
 TOP_TILE_MW ?= 5

@@ -131,11 +131,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # FLOPS OUTSIDE THE CHAINS
+# Spare flops stand outside the chains until a fix uses them.
 set loose {}
 set plain 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[role $master] eq "flop"} {
+  if {[regexp {(^|/)spare_} [$inst getName]]} {
+    incr spares
+  } elseif {[role $master] eq "flop"} {
     if {![dict exists $chained [$inst getName]]} {
       lappend loose [$inst getName]
     }
@@ -147,7 +151,8 @@ if {[llength $loose]} {
   puts "scan_chains: ERROR [llength $loose] scan flops on no chain, such as [lrange $loose 0 4]"
   incr errors
 }
-puts "scan_chains: [dict size $chained] scan flops in $chains chains, $plain plain flops outside them"
+puts "scan_chains: [dict size $chained] scan flops in $chains chains, $plain plain flops and $spares spare cells\
+  outside them"
 
 # TABLE
 # One line a chain: index, flops, inversion, first and last flop.
