@@ -16,8 +16,9 @@ TILE_FLOORPLAN_SCRIPTS := $(addprefix flow/tile/,plan.tcl tracks.tcl pins.tcl pd
 TILE_GLOBAL_PLACE_SCRIPTS := $(addprefix flow/tile/,post_global_place.tcl flow_checks.tcl) flow/scan/stitch.tcl \
   flow/spares/spares.tcl
 TILE_ROUTE_CONFIG := $(CURDIR)/flow/tile/route.mk
-TILE_CTS_SCRIPTS := $(addprefix flow/tile/,pre_cts.tcl post_cts.tcl)
-TILE_ROUTE_SCRIPTS := $(addprefix flow/tile/,pre_global_route.tcl post_global_route.tcl)
+REPAIR_SCRIPTS := $(addprefix flow/repair/,scenes.tcl resolve.tcl resolved_sdc.tcl repair.mk)
+TILE_CTS_SCRIPTS := $(addprefix flow/tile/,pre_cts.tcl post_cts.tcl) $(REPAIR_SCRIPTS)
+TILE_ROUTE_SCRIPTS := $(addprefix flow/tile/,pre_global_route.tcl post_global_route.tcl) $(REPAIR_SCRIPTS)
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksums of the sources it

@@ -159,11 +159,14 @@ it. Its inputs need about 50 ps of hold, and this spares most of the hold
 buffers that they would take, at the cost of setup on paths with over
 300 ps in hand.
 
-The constraints are read again behind the tree, so that the port budgets
-count from the registers' mean arrival. Setup is then repaired at SS and
-hold at FF, with 10 ps of hold margin. The reset ports keep a buffer of
-their own through every repair, since sign-off wants one at each port that
-switches.
+Behind the tree and again on global routes, the port budgets count from the
+registers' mean arrival as the sign-off resolves it at each corner. OpenROAD
+times the layout on the router's estimated wires, one session at SS and one
+at FF, and writes each corner's constraints with every port delay as a plain
+number. The repair then holds SS and FF as two modes with their own
+constraints, and repairs setup and hold at both, with 5 ps of setup margin
+and 10 ps of hold margin. The reset ports keep a buffer of their own through
+every repair, since sign-off wants one at each port that switches.
 
 Spare cells
 -----------

@@ -42,5 +42,7 @@ signoff_1.2_top_release,cceaa6a,top,sign-off under the release bars on the make 
 release_1.2_tile,98323cb,tile,GDS through the threshold-voltage and ECO stages and whole sign-off from a fresh clone in make release (SIGNOFF PASS) and under the release bars (SIGNOFF PASS),+31.5 ps,0 ps,+4.6 ps,0,0,3942.4 um2
 release_1.2_top,98323cb,top,GDS through the threshold-voltage and ECO stages and whole sign-off from a fresh clone in make release (SIGNOFF PASS) and under the release bars (SIGNOFF PASS) then make handoff with every read back,+66.4 ps,0 ps,+2.3 ps,0,0,1905.6 um2
 eco_agree_1.2,98323cb,tile and top,ECO stage timing on the release 1.2 layouts against the release's sign-off runs (24 of 24 figures within 0.1 ps at each level; both passed through unchanged),+31.5 / +66.4 ps,0 ps,+4.6 / +2.3 ps,-,-,-
-spares_tile,uncommitted,tile,GDS with 20 spare islands through the threshold-voltage and ECO stages and sign-off of equiv rtl structure gatesim and timing (12 of 12 checks passed),+25.6 ps,0 ps,+6.4 ps,-,0,-
-spares_top,uncommitted,top,GDS with 29 spare islands through the threshold-voltage and ECO stages and sign-off of timing (8 of 8 checks passed),+36.1 ps,0 ps,+4.8 ps,-,0,-
+spares_tile,303ef1c+spares,tile,GDS with 20 spare islands through the threshold-voltage and ECO stages and sign-off of equiv rtl structure gatesim and timing (12 of 12 checks passed),+25.6 ps,0 ps,+6.4 ps,-,0,-
+spares_top,303ef1c+spares,top,GDS with 29 spare islands through the threshold-voltage and ECO stages and sign-off of timing (8 of 8 checks passed),+36.1 ps,0 ps,+4.8 ps,-,0,-
+repair_scenes_tile,303ef1c+repair,tile,GDS and final DEF from the placement of 1.2 with the repairs on resolved SS and FF scenes; sign-off timing only (PASS),+16.6 ps,0 ps,+6.2 ps,0,-,-
+repair_scenes_top,303ef1c+repair,top,final DEF from the placement of 1.2 on the tile views of 1.2 with the repairs on resolved SS and FF scenes; sign-off timing only (PASS),+32.7 ps,0 ps,+0.2 ps,0,-,-

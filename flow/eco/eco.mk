@@ -1,5 +1,6 @@
 ECO_HOME := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
-ECO_SCRIPTS := $(addprefix $(ECO_HOME)/,def.tcl extract.tcl time.tcl repair.tcl summary.tcl eco.mk)
+ECO_SCRIPTS := $(addprefix $(ECO_HOME)/,def.tcl extract.tcl time.tcl repair.tcl summary.tcl eco.mk) \
+  $(abspath $(ECO_HOME)/../repair/resolved_sdc.tcl)
 
 # MODES AND CORNERS
 # The routed layout is timed as sign-off times it: both modes at every

@@ -60,71 +60,9 @@ report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1
 
-# REFERENCE ARRIVALS
-# The rising edge of a clock at a reference register, early and late.
-proc arrival {clock pin} {
-  with_output_to_variable text [list report_arrival -digits 6 [get_pins $pin]]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    error "eco: no rising arrival of $clock at $pin: $text"
-  }
-  list $early $late
-}
-
 # RESOLVED CONSTRAINTS
-# The router counts a reference register's clock otherwise than OpenSTA, so
-# a router session of one corner must read each port delay as a plain
-# number: the budget plus (inputs) or minus (outputs) the arrival at the
-# reference register, late for -max and early for -min, at this corner.
-write_sdc -no_timestamp -digits 6 $name.written
-set file [open $name.written]
-set lines [split [read $file] \n]
-close $file
-set references {}
-set resolved {}
-set count 0
-set pattern {^(set_input_delay|set_output_delay) (\S+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$}
-foreach line $lines {
-  if {![regexp $pattern $line -> command delay before pin after]} {
-    if {[string match *-reference_pin* $line]} {
-      error "eco: unreadable port delay: $line"
-    }
-    lappend resolved $line
-    continue
-  }
-  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $before -> clock]} {
-    error "eco: port delay without a clock: $line"
-  }
-  if {![dict exists $references $clock $pin]} {
-    dict set references $clock $pin [arrival $clock $pin]
-  }
-  lassign [dict get $references $clock $pin] early late
-  set words "$before$after"
-  set sides [regexp -all -inline -- {-max|-min} $words]
-  if {![llength $sides]} {
-    set sides {-max -min}
-  }
-  foreach side $sides {
-    set offset [expr {$side eq "-max" ? $late : $early}]
-    set value [expr {$command eq "set_input_delay" ? $delay + $offset : $delay - $offset}]
-    set flags $words
-    if {![string match "*$side *" $flags]} {
-      set flags "$side $flags"
-    }
-    lappend resolved [format "%s %.6f %s" $command $value [string trim $flags]]
-    incr count
-  }
-}
-
-set file [open $name.sdc w]
-puts $file "# [file tail $::env(ECO_SDC)] in $mode mode at $corner, port delays counted from these registers:"
-dict for {clock pins} $references {
-  dict for {pin times} $pins {
-    puts $file "#   $clock $pin, early [lindex $times 0], late [lindex $times 1]"
-  }
-}
-puts $file [join $resolved \n]
-close $file
-file delete $name.written
+source [file join [file dirname [info script]] .. repair resolved_sdc.tcl]
+set count [write_resolved_sdc $name.sdc "[file tail $::env(ECO_SDC)] in $mode mode at $corner"]
 puts "eco: $name.sdc, $count port delays resolved"
 
 # The row goes last, so that it stands only for a complete session.

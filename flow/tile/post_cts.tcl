@@ -1,12 +1,17 @@
+source $::env(REPAIR_SCENES)
+
 # CONSTRAINTS
-# Read again behind the tree, so that each port delay takes the register
-# nearest the mean clock arrival as its reference.
+# Each corner takes the port delays that the sign-off resolves on this
+# placement, each against its own reference register.
 set ::clock_tree_built 1
-read_sdc $::env(TILE_CONSTRAINTS)
+time_as_signoff -placement cts_before
+load_resolved_scenes cts_before
 
 # REPAIR
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+time_as_signoff -placement cts_after
+restore_flow_constraints
 estimate_parasitics -placement

@@ -18,6 +18,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # tile reads up to 6 ps worse in the flat timing of the top.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
+include $(TILE_HOME)/../repair/repair.mk
+export REPAIR_SDC = $(TILE_CONSTRAINTS)
 
 # GLOBAL ROUTING
 # The stock repair on global routes is skipped, because it would time the

@@ -83,9 +83,11 @@ export POST_CTS_TCL = $(TOP_HOME)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPAIR
-# Setup is repaired at SS and hold at FF, both with the tiles' own views.
+# Setup and hold are repaired at SS and FF, both with the tiles' own views.
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
+include $(TOP_HOME)/../repair/repair.mk
+export REPAIR_SDC = $(TOP_SDC_FILE)
 
 # GLOBAL ROUTING
 # The stock repair on global routes is skipped, because it would time the ports against the

@@ -124,11 +124,14 @@ dict for {stream pins} $offsets {
 }
 global_connect
 
+source $::env(REPAIR_SCENES)
+
 # CONSTRAINTS
-# Read again behind the tree, so that each port delay takes the register nearest the mean
-# clock arrival as its reference.
+# Each corner takes the port delays that the sign-off resolves on this placement, each against
+# its own reference register.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
+time_as_signoff -placement cts_before
+load_resolved_scenes cts_before
 
 # REPAIR
 estimate_parasitics -placement
@@ -152,4 +155,6 @@ foreach port {rst_n rst_ring_n} {
 }
 detailed_placement
 check_placement -verbose
+time_as_signoff -placement cts_after
+restore_flow_constraints
 estimate_parasitics -placement

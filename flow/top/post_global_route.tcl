@@ -2,11 +2,14 @@
 # Settings that only the router knows come from tools/.
 source $::env(TOP_ROUTER_SETTINGS)
 
+source $::env(REPAIR_SCENES)
+
 # CONSTRAINTS
 # The clock nets now have routes, which move the mean clock arrival, so the
-# port delays take their reference register again before the repair.
+# port delays are resolved again for each corner before the repair.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
+time_as_signoff -global_routing grt_before
+load_resolved_scenes grt_before
 estimate_parasitics -global_routing
 
 # REPAIR
@@ -30,4 +33,6 @@ if {$overflow > 0} {
   error "global route: $overflow gcell edges over capacity"
 }
 puts "global route: no gcell edge over capacity"
+time_as_signoff -global_routing grt_after
+restore_flow_constraints
 estimate_parasitics -global_routing

@@ -56,8 +56,10 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_HOME)/post
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
+TOP_REPAIR_SCRIPTS := $(addprefix $(PROJECT_HOME)/flow/repair/,scenes.tcl resolve.tcl resolved_sdc.tcl repair.mk)
+
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(addprefix $(TOP_FLOW_HOME)/,pre_cts.tcl post_cts.tcl) \
-    $(PROJECT_HOME)/constraints/ufd_top.sdc $(TOP_TILE_VIEWS)/ufd_tile_ff.lib
+    $(PROJECT_HOME)/constraints/ufd_top.sdc $(TOP_TILE_VIEWS)/ufd_tile_ff.lib $(TOP_REPAIR_SCRIPTS)
 	$(TOP_MAKE) CTS_ARGS="$(TOP_CTS_ARGS)" do-4_1_cts do-4_cts
 
 # Global routing alone, where a change is judged before detailed routing.
@@ -68,7 +70,7 @@ top-route: $(TOP_RESULTS)/5_route.odb
 # The filled layout, its GDS with the tiles' own merged in, and the DEF for sign-off.
 top-final: $(TOP_WORK)/final.gds $(TOP_WORK)/final.def
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_HOME)/post_global_route.tcl $(TOP_REPAIR_SCRIPTS)
 	$(TOP_MAKE) do-5_1_grt
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
