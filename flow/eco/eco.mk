@@ -26,15 +26,17 @@ ECO_TIMER = /usr/local/bin/openroad -no_init -no_splash -threads 1 -exit
 ECO_THREADS := 4
 
 # MARGINS
-# A repair runs only where a timing fails against the SDC alone, which holds
-# sign-off's uncertainties. It then aims past them by what the level still
-# loses after routing: hold inside the tile reads up to 6 ps worse in the
-# flat timing of the top. The flow's own margins (route.mk, top config.mk)
-# also cover wires that the ECO already has, and would pad endpoints that
-# pass.
+# Setup is repaired only where it fails against the SDC alone, which holds
+# sign-off's uncertainties, and hold where it reads under the level's margin
+# here. Hold inside the tile reads up to 6 ps worse in the flat timing of the
+# top. At the top, the routed clock branches came up to 8.9 ps apart from
+# their global-route estimate, which took scan paths from the flow's 10 ps
+# to +0.2 ps (runs/timing_causes_1.3.rst), so the top keeps 6 ps as well.
+# The flow's own margins (route.mk, top config.mk) also cover wires that the
+# ECO already has, and would pad endpoints that pass.
 ECO_HOLD_MARGIN_tile := 6
 ECO_SETUP_MARGIN_tile := 0
-ECO_HOLD_MARGIN_top := 0
+ECO_HOLD_MARGIN_top := 6
 ECO_SETUP_MARGIN_top := 0
 
 # CELLS

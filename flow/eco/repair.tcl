@@ -4,7 +4,9 @@ set folder $::env(ECO_DIR)
 
 # FAILURES
 # The timing sessions before this one judge each mode and corner alone, as
-# sign-off does, against the SDC's own margins.
+# sign-off does, against the SDC's own margins. Hold also counts as failing
+# under the level's ECO margin, which routing can take from an endpoint that
+# the repair on global routes left at the flow's margin.
 set rows 0
 set failures {}
 set file [open $folder/figures.txt]
@@ -15,7 +17,7 @@ foreach line [split [read $file] \n] {
   if {$setup_wns < 0} {
     dict lappend failures setup "$mode $corner"
   }
-  if {$hold_wns < 0} {
+  if {$hold_wns < $::env(ECO_HOLD_MARGIN)} {
     dict lappend failures hold "$mode $corner"
   }
   if {$slew + $capacitance + $fanout > 0} {
