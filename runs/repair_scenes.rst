@@ -20,7 +20,7 @@ of each level) now goes as follows, with the shared procedures in
 - The router writes a DEF of its database and its estimated wires as SPEF
   (``estimate_parasitics -spef_file``, one file for each corner).
 - OpenROAD times that layout at SS and at FF, each in a session of its own
-  and on one thread, with the sign-off's helper and with the clock gate's
+  and on one thread, with the sign-off's ``sdc.tcl`` and with the clock gate's
   conditional arc mended as at sign-off (``flow/repair/resolve.tcl``). Each session
   writes its figures and its constraints with every port delay resolved to
   a plain number for its corner, by the ECO stage's writer, which now lives
