@@ -37,7 +37,9 @@ TILE_SOURCES_vt = $(VT_SCRIPTS) $(TILE_SDC) $(TILE_CONFIG)
 TILE_SOURCES_eco = $(ECO_SCRIPTS) $(TILE_SDC) $(TILE_CONFIG)
 TILE_SOURCES_export = flow/tile/export.tcl
 TILE_SOURCES_views = $(TILE_SDC) flow/tile/views.tcl flow/tile/plan.tcl
-TILE_SOURCES_handover = scripts/check_link_tracks.tcl
+TILE_SOURCES_timing_views = $(TILE_SDC) flow/tile/timing_view.tcl flow/tile/views.mk flow/eco/extract.tcl
+TILE_SOURCES_view_check = $(TILE_SDC) scripts/tile_view_flat.tcl flow/eco/time.tcl
+TILE_SOURCES_handover = scripts/check_link_tracks.tcl scripts/check_tile_view.tcl
 
 $(TILE_STAMPS)/%.md5: FORCE
 	$(if $(TILE_SOURCES_$*),,$(error no sources listed for the stamp $*))
@@ -52,6 +54,7 @@ include flow/eco/eco.mk
 include flow/eco/vt.mk
 include flow/eco/vt_trial.mk
 include flow/power.mk
+include flow/tile/views.mk
 include tools/flow.mk
 -include flow/top/top.mk
 

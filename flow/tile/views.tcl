@@ -6,32 +6,21 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 set top [[ord::get_db_block] getName]
-set spef $folder/${top}_[string tolower $corner].spef
 
-# PARASITICS
-# The constraints measure the mean clock arrival as they are read, and their
-# loads on the outputs hold only once the parasitics are read after them. A
-# placed tile, whose views serve CI alone, has ideal clocks and wires
-# estimated from the placement.
-set ::SIGNOFF_MODE func
+# TIMING VIEW OF THE PLACED TILE
+# CI's views of the placed tile have ideal clocks and wires estimated from
+# the placement. The constraints measure the mean clock arrival as they are
+# read. The routed tile's Liberty is written elsewhere, so a routed session
+# writes the abstract alone.
 if {$::env(VIEW_STAGE) eq "placed"} {
+  set ::SIGNOFF_MODE func
   source $::env(VIEW_RC)
   set ::clock_tree_built 0
   read_sdc $::env(VIEW_SDC)
   estimate_parasitics -placement
-} else {
-  extract_parasitics -ext_model_file $::env(VIEW_RCX)
-  write_spef $spef
-  read_spef $spef
-  set ::clock_tree_built 1
-  read_sdc $::env(VIEW_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $spef
+  write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top \
+    $folder/${top}_[string tolower $corner].lib
 }
-
-# TIMING VIEW
-write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top \
-  $folder/${top}_[string tolower $corner].lib
 
 # ABSTRACT
 # The tile's layers are closed over the whole die, but M6 opens over the
