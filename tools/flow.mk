@@ -117,33 +117,35 @@ $(TILE_RESULTS)/%.v: $(TILE_RESULTS)/%.def
 .SECONDARY: $(foreach stage,3_3_place_gp 3_place,$(TILE_RESULTS)/$(stage).def $(TILE_RESULTS)/$(stage).v)
 
 # ABSTRACT VIEWS
-# Each corner's Liberty is written from the final database in a session of
-# its own, so that no corner lends its delays to another. The views are made
-# beside the results and copied under the names that the top reads, so that
-# a run of the top never meets half-written files.
+# The LEF abstract is written from the final database. The Liberty of each
+# corner comes from OpenROAD (flow/tile/views.mk), and the hand-over takes it
+# only once the view check passes. Both are copied under the names that the
+# top reads, so that a run of the top never meets half-written files.
 TILE_VIEW_STAGE := $(TILE_RESULTS)/views
 
 $(TILE_VIEW_STAGE)/$(TILE_TOP).lef: $(TILE_RESULTS)/6_final.odb $(call tile_stamp,views)
-	$(call tile_views,$<,routed,$(TILE_VIEW_STAGE))
+	rm -rf $(TILE_VIEW_STAGE) && mkdir -p $(TILE_VIEW_STAGE)
+	$(call tile_view,$<,routed,SS,$(TILE_VIEW_STAGE))
 
 # The link pins are checked on the tracks, upright and mirrored, before the
 # views are handed over.
-$(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_VIEW_STAGE)/$(TILE_TOP).lef $(TILE_WORK)/final.def $(call tile_stamp,handover)
+$(TILE_VIEWS)/$(TILE_TOP).lef: $(TILE_VIEW_STAGE)/$(TILE_TOP).lef $(TILE_WORK)/final.def \
+  $(TILE_TIMING_VIEWS)/$(TILE_TOP)_ss.lib $(TILE_TIMING_VIEWS)/flat_SS.tsv $(call tile_stamp,handover)
 	tclsh scripts/check_link_tracks.tcl $< $(TILE_WORK)/final.def
+	$(call tile_view_check,$(TILE_TIMING_VIEWS))
 	mkdir -p $(TILE_VIEWS)
 	cp $(TILE_WORK)/final.v $(TILE_VIEWS)/$(TILE_TOP).v
-	cp $(foreach corner,ss tt ff,$(TILE_VIEW_STAGE)/$(TILE_TOP)_$(corner).lib) $(TILE_VIEWS)/
+	cp $(foreach corner,ss tt ff,$(TILE_TIMING_VIEWS)/$(TILE_TOP)_$(corner).lib) $(TILE_VIEWS)/
 	cp $< $@
 
 # $(call tile_views,DATABASE,STAGE,FOLDER) writes the LEF and the Liberty of
-# every corner into FOLDER, with a log of each corner. STAGE is placed or
-# routed.
+# every corner of the placed tile into FOLDER for CI, with a log of each
+# corner.
 tile_views = rm -rf $(3) && mkdir -p $(3) && \
   $(call tile_view,$(1),$(2),SS,$(3)) && $(call tile_view,$(1),$(2),TT,$(3)) && $(call tile_view,$(1),$(2),FF,$(3))
 
 tile_view = VIEW_DB=$(1) VIEW_STAGE=$(2) VIEW_CORNER=$(3) VIEW_LIBS="$(call tile_libs,$(3))" VIEW_DIR=$(4) \
-  VIEW_SDC=$(TILE_SDC) VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
-  VIEW_RCX=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules SDC_WITHOUT_DRIVERS=1 \
+  VIEW_SDC=$(TILE_SDC) VIEW_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl SDC_WITHOUT_DRIVERS=1 \
   $(TILE_PNR) flow/tile/views.tcl > $(4)/views_$(3).log 2>&1 \
   || { tail -20 $(4)/views_$(3).log; exit 1; }
 
