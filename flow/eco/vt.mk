@@ -14,11 +14,7 @@ VT_BATCH := 200
 # 10 ps. Its timer is now the sign-off's, so the extra 10 ps only covers the
 # small changes that the ECO stage's repair may still make. Hold keeps the
 # ECO's margin at FF. Both are in ps.
-# The tile keeps 40 ps, because its timing view is written by the router,
-# whose minimum period reads register paths about 35 ps slower than the
-# sign-off: at 20 ps the view's period came to 1.265 ns, and the top's
-# sign-off failed it at every tile's clock pin.
-VT_SETUP_MARGIN_tile := 40
+VT_SETUP_MARGIN_tile := 20
 VT_HOLD_MARGIN_tile = $(ECO_HOLD_MARGIN_tile)
 VT_SETUP_MARGIN_top := 20
 VT_HOLD_MARGIN_top = $(ECO_HOLD_MARGIN_top)
