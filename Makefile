@@ -184,6 +184,7 @@ ci-tile: $(TILE_RESULTS)/3_3_place_gp.v
 	$(call tile_equiv,global_place,$(TILE_RESULTS)/3_3_place_gp.v)
 -include flow/ci.mk
 include flow/eco/trial.mk
+include flow/eco/metal_trial.mk
 include flow/eco/agree.mk
 -include tools/checks.mk
 include tools/unit.mk

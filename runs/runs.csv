@@ -46,3 +46,4 @@ spares_tile,303ef1c+spares,tile,GDS with 20 spare islands through the threshold-
 spares_top,303ef1c+spares,top,GDS with 29 spare islands through the threshold-voltage and ECO stages and sign-off of timing (8 of 8 checks passed),+36.1 ps,0 ps,+4.8 ps,-,0,-
 repair_scenes_tile,303ef1c+repair,tile,GDS and final DEF from the placement of 1.2 with the repairs on resolved SS and FF scenes; sign-off timing only (PASS),+16.6 ps,0 ps,+6.2 ps,0,-,-
 repair_scenes_top,303ef1c+repair,top,final DEF from the placement of 1.2 on the tile views of 1.2 with the repairs on resolved SS and FF scenes; sign-off timing only (PASS),+32.7 ps,0 ps,+0.2 ps,0,-,-
+metal_trial_tile,303ef1c+spares+trial,tile,metal-only change on two spare cells of the routed tile with spares to GDS and the frozen equiv routing and timing checks of sign-off (11 passed),+25.6 ps,0 ps,+6.4 ps,-,0,-
