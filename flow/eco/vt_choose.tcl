@@ -210,7 +210,10 @@ if {$step eq "hold"} {
 
 # SETUP AT THE SLOW CORNER
 # A cell is moved only while every path through it keeps the setup margin.
-# A design already under the margin may not get worse.
+# A design already under the margin may not get worse by more than 0.05 ps.
+# Without that allowance a tile at 12.5 ps sent back every batch down to
+# single cells, 1,900 of them in 23 minutes, since the worst slack read a
+# hair under the floor after any swap.
 if {$step eq "setup"} {
   set kept {}
   foreach line [read_list $::env(VT_KEEP) 1] {
@@ -218,7 +221,7 @@ if {$step eq "setup"} {
   }
   set setup_margin $::env(VT_SETUP_MARGIN)
   set setup_before [setup_wns]
-  set setup_floor [expr {min($setup_margin, $setup_before)}]
+  set setup_floor [expr {$setup_before < $setup_margin ? $setup_before - 0.05 : $setup_margin}]
   set free {}
   foreach inst $candidates {
     if {![dict exists $kept [$inst getName]]} {
