@@ -211,9 +211,9 @@ if {$step eq "hold"} {
 # SETUP AT THE SLOW CORNER
 # A cell is moved only while every path through it keeps the setup margin.
 # A design already under the margin may not get worse by more than 0.05 ps.
-# Without that allowance a tile at 12.5 ps sent back every batch down to
-# single cells, 1,900 of them in 23 minutes, since the worst slack read a
-# hair under the floor after any swap.
+# A move ends once 16 single cells in a row have gone back: a tile at
+# 12.5 ps, under its 20 ps margin, sent back single cells one by one, 1,900
+# of them in 23 minutes, with or without the allowance.
 if {$step eq "setup"} {
   set kept {}
   foreach line [read_list $::env(VT_KEEP) 1] {
@@ -259,7 +259,8 @@ if {$step eq "setup"} {
     set size $batch_min
     set moved 0
     set updates 0
-    while {[llength $queue]} {
+    set refused 0
+    while {[llength $queue] && $refused < 16} {
       set batch [lrange $queue 0 $size-1]
       set queue [lrange $queue $size end]
       foreach inst $batch {
@@ -284,14 +285,17 @@ if {$step eq "setup"} {
         if {[llength $batch] > 1} {
           set queue [concat $batch $queue]
           set size [expr {max(1, [llength $batch] / 2)}]
+        } else {
+          incr refused
         }
         continue
       }
+      set refused 0
       incr moved [expr {[llength $batch] - [llength $missed]}]
       set size [expr {min($batch_max, 2 * $size)}]
     }
     puts "vt swap: $from to $to, [llength $ranked] cells with slack, $moved moved in $updates batches,\
-      setup [format %.1f [setup_wns]] ps"
+      [llength $queue] left untried, setup [format %.1f [setup_wns]] ps"
   }
 
   set lines [swap_list $original]
