@@ -137,6 +137,8 @@ def kinds(cells, clock, first):
         stage, step = first.get(name, ("", "unknown stage"))
         if master.startswith("TAPCELL"):
             kind[name] = "taps and end caps"
+        elif name.startswith("spare_"):
+            kind[name] = "spare cells"
         elif not vt_of(master):
             kind[name] = "macro"
         elif master.startswith("TIE"):
@@ -214,7 +216,7 @@ def split_power(full, quiet, kind):
 def power_report(args, full, quiet, cells, kind, figures):
     parts, leakage = split_power(full, quiet, kind)
     order = ["clock tree ahead of the gates", "clock gates", "clock trees behind the gates", "register clock pins",
-             "register data", "hold buffers", "repair buffers", "other combinational logic"]
+             "register data", "hold buffers", "repair buffers", "spare cells", "other combinational logic"]
     unknown = set(parts) - set(order)
     if unknown:
         raise Failure(f"power groups without a place in the table: {', '.join(sorted(unknown))}")
