@@ -29,8 +29,11 @@ and reads each back. They land in ``build/handoff/``.
    * - Liberty
      - ``ufd_tile_ss.lib``, ``_tt``, ``_ff``
      - ``ufd_top_ss.lib``, ``_tt``, ``_ff``
-     - the final database with its own extraction, one corner a session,
-       from constraints without input drivers
+     - one corner a session, from constraints without input drivers; the
+       tile's in OpenROAD on the sign-off's extraction, with every port and
+       the minimum period checked against the flat tile within 5 ps at SS
+       and FF (``make tile-view-check``), the top's from its final database
+       with its own extraction
    * - Netlist
      - ``ufd_tile.v``
      - ``ufd_top.v``
