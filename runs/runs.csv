@@ -47,3 +47,5 @@ spares_top,303ef1c+spares,top,GDS with 29 spare islands through the threshold-vo
 repair_scenes_tile,303ef1c+repair,tile,GDS and final DEF from the placement of 1.2 with the repairs on resolved SS and FF scenes; sign-off timing only (PASS),+16.6 ps,0 ps,+6.2 ps,0,-,-
 repair_scenes_top,303ef1c+repair,top,final DEF from the placement of 1.2 on the tile views of 1.2 with the repairs on resolved SS and FF scenes; sign-off timing only (PASS),+32.7 ps,0 ps,+0.2 ps,0,-,-
 metal_trial_tile,303ef1c+spares+trial,tile,metal-only change on two spare cells of the routed tile with spares to GDS and the frozen equiv routing and timing checks of sign-off (11 passed),+25.6 ps,0 ps,+6.4 ps,-,0,-
+integration_1.3_tile,a978f39,tile,GDS through the threshold-voltage and ECO stages and whole sign-off from a fresh clone (SIGNOFF PASS 29 passed); one gcell edge into the routing reserve,+12.6 ps,0 ps,+7.8 ps,0,0,3964.2 um2
+integration_1.3_top,a978f39,top,GDS through the threshold-voltage and ECO stages (445 hold buffers) and whole sign-off from a fresh clone (SIGNOFF PASS 30 passed); check-flat-timing fails at -7.8 ps flat setup by the router's timer,+29.9 ps,0 ps,+12.7 ps,0,0,1946.8 um2
