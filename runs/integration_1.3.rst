@@ -207,3 +207,23 @@ sign-off reads +12.6 ps, a gap of 33.6 ps, which is the router's reading of
 register paths through OA332 cells (``timing_causes_1.3.rst``). In 1.2 the
 tile kept +31.5 ps at sign-off and the router's flat reading stayed above
 zero. Hold in flat timing was +7.8 ps at FF.
+
+Spare flops behind a gate: one attempt
+--------------------------------------
+
+To take the spare flops off the free-running tree, we tried two ways after
+this run, on a copy of the same commit:
+
+- A spare clock gate of their own with its enable tied low. OpenSTA carries
+  the tie cell's constant through the gate, so the spare flops have no clock
+  and the flow checks would fail on them. Not built.
+- The gate of the last queue entry (``u_spine.g_entry[7].u_entry_gate``),
+  whose clock pulses about once in 7,500 cycles at the workload. The tile
+  was built to its views and signed off for power, timing, structure and
+  equivalence, which passed. The spares then drew nothing, but the tree
+  ahead of the gates grew from 61 to 100 buffers (0.272 to 0.395 mW) and the
+  tile drew 0.741 mW, with setup at SS +8.2 ps. We have not found why the
+  tree grew, and the change was not taken.
+
+The tile's power therefore stands at 0.626 mW against the aim of 0.550 mW,
+after one attempt.
