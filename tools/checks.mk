@@ -132,6 +132,14 @@ FLAT_TOP_SPEF ?= $(CHECKS_HOME)/build/signoff/ufd_top/parasitics/CORNER.spef
 FLAT_TILE_VIEWS ?= $(CHECKS_HOME)/build/tile/views
 FLAT_PROPAGATED ?= 1
 FLAT_WORK := $(CHECKS_WORK)/flat_timing
+
+# The sessions run in OpenSTA, the sign-off's timer. On the same netlists and
+# parasitics laypnr read the tile alone 33.6 ps under the sign-off's setup at
+# SS, from its delays on conditional arcs of OA332 cells, and failed a tile
+# that signs off at +12.6 ps. A flat session takes about 8 minutes there, so
+# four sessions run side by side.
+CHECKS_FLAT_TIMER := timeout 1800 /usr/local/bin/sta -no_init -threads 2 -exit
+FLAT_JOBS := 4
 FLAT_REPORTS := $(foreach view,tile top flat,$(foreach mode,func shift,$(foreach corner,SS FF,\
   $(FLAT_WORK)/$(view)_$(mode)_$(corner).txt)))
 flat_libs = $(sort $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_*VT_$(1)_nldm_2*.lib*)) \
@@ -150,10 +158,11 @@ $(FLAT_REPORTS):
 	  FLAT_TOP_SPEF="$(subst CORNER,$(call flat_field,3,$@),$(FLAT_TOP_SPEF))" \
 	  FLAT_TILE_SDC=$(CHECKS_HOME)/constraints/ufd_tile.sdc FLAT_TOP_SDC=$(CHECKS_HOME)/constraints/ufd_top.sdc \
 	  FLAT_PROPAGATED=$(FLAT_PROPAGATED) FLAT_REPORT=$@ \
-	  $(CHECKS_PNR) $(CHECKS_SCRIPTS)/flat_timing.tcl > $(basename $@).log 2>&1 \
+	  $(CHECKS_FLAT_TIMER) $(CHECKS_SCRIPTS)/flat_timing.tcl > $(basename $@).log 2>&1 \
 	  || { rm -f $@; tail -5 $(basename $@).log; exit 1; }
 
-check-flat-timing: $(FLAT_REPORTS)
+check-flat-timing:
+	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_REPORTS)
 	tclsh $(CHECKS_SCRIPTS)/flat_summary.tcl $(FLAT_WORK) > $(FLAT_WORK)/summary.txt; \
 	  status=$$?; cat $(FLAT_WORK)/summary.txt; exit $$status
 
