@@ -227,3 +227,21 @@ this run, on a copy of the same commit:
 
 The tile's power therefore stands at 0.626 mW against the aim of 0.550 mW,
 after one attempt.
+
+Flat timing in OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~
+
+The same check, with its twelve sessions run in OpenSTA on the same files
+(``make -j4 check-flat-timing`` with the timer replaced, 14 minutes),
+passed::
+
+  mode   corner level  alone            flat             change
+  func   SS     tile   12.6 / 16.9      17.0 / 16.9      +4.4 / +0.0
+  func   SS     top    30.7 / 32.5      10.7 / 37.5      -20.0 / +5.0
+  func   FF     both   -                308.8 / 7.8
+  flat_timing: PASS
+
+Alone, OpenSTA reads each level as the sign-off does (tile +12.6 ps, top
++30.7 ps against +29.9 ps). The check now runs in OpenSTA
+(``tools/checks.mk``), four sessions side by side. ``check-probes`` and
+``unit`` passed as well.
