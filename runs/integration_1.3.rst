@@ -243,5 +243,6 @@ passed::
 
 Alone, OpenSTA reads each level as the sign-off does (tile +12.6 ps, top
 +30.7 ps against +29.9 ps). The check now runs in OpenSTA
-(``tools/checks.mk``), four sessions side by side. ``check-probes`` and
-``unit`` passed as well.
+(``tools/checks.mk``), four sessions side by side, and ``make
+check-flat-timing`` at commit 63aeb53 passed on this run's build in 861 s
+with the same figures. ``check-probes`` and ``unit`` passed as well.
