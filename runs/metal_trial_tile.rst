@@ -11,7 +11,7 @@ Each island holds 16 RVT cells: two each of ``INVx1``, ``BUFx2``,
 island's tie nets (``spare_<column>_<row>_low`` and ``_high``).
 
 To show that the routed tile can take a functional change in metal alone,
-we made one small change on a copy of the routed tile with spares and
+we made one small change on a copy of the routed tile of release 1.3 and
 signed it off against the tile's limits. The trial ships in no release.
 The frozen design's RTL and scripts are unchanged, and ``make metal-trial``
 runs the trial from the routed tile.
@@ -80,22 +80,26 @@ How the trial runs
   start of the trial, and keeps ``base_layers``, ``pins`` and ``outline``.
 
 ``METAL_TRIAL_BASE`` names the tile's build folder. It defaults to
-``build/tile``. For this run it named the routed tile with spares, built
-from the spares branch before it was committed::
+``build/tile``. The run recorded here named the build folder of the release
+1.3 run (``make release`` from a fresh clone of eac9ba2, ``release_1.3.rst``),
+once its tile was routed, from a checkout of the same commit::
 
-  make metal-trial METAL_TRIAL_BASE=/var/cache/wt-spares-build/tile
+  make metal-trial METAL_TRIAL_BASE=/var/cache/aktau-rel13/tile
+
+A first run, on a tile with spares built before they were committed, is
+kept at the end.
 
 Cells and nets
 --------------
 
 ::
 
-  eco: u_ring.snapshot[11]$_SDFF_PP0_ D on _20954_, u_ring.snapshot[10]$_SDFF_PP0_ D on _20953_
+  eco: u_ring.snapshot[11]$_SDFF_PP0_ D on _20954_, u_ring.snapshot[10]$_SDFF_PP0_ D on net5132
   eco: spare spare_3_0_nor2_1 NOR2x1_ASAP7_75t_R at (66.42, 9.45), 9.21 um from u_ring.snapshot[11]$_SDFF_PP0_
   eco: spare spare_3_0_inv_1 INVx1_ASAP7_75t_R at (65.07, 9.45), 1.43 um from spare_3_0_nor2_1
-  eco: 5 nets touched: _20953_, _20954_, spare_3_0_low, eco_status_active_n, eco_status_active_or_overflow
+  eco: 5 nets touched: _20954_, net5132, spare_3_0_low, eco_status_active_n, eco_status_active_or_overflow
   eco: no cell added, removed, moved or resized
-  eco: 5 nets with other wires, 5 of them touched
+  eco: 6 nets with other wires, 5 of them touched
 
 .. list-table::
    :header-rows: 1
@@ -106,15 +110,19 @@ Cells and nets
      - Output
    * - ``spare_3_0_nor2_1``
      - ``NOR2x1_ASAP7_75t_R``
-     - A ``_20954_`` (old D of bit 11), B ``_20953_`` (D of bit 10)
+     - A ``_20954_`` (old D of bit 11), B ``net5132`` (D of bit 10)
      - ``eco_status_active_n``
    * - ``spare_3_0_inv_1``
      - ``INVx1_ASAP7_75t_R``
      - A ``eco_status_active_n``
      - ``eco_status_active_or_overflow``, to D of bit 11
 
-The router touched only these five nets. The sign-off's ``[frozen]``
-count agrees (``nets_rerouted=5``).
+Detailed routing met two violations in its first pass and none after the
+second. To clear them it also rerouted ``net2308``, whose pins did not
+change, so six nets have new wires. The sign-off's ``[frozen]`` count
+agrees (``nets_rerouted=6``). ``check_antennas`` found no violation on the
+new wires. Pins and wire lengths, read from the copied and the changed
+database:
 
 .. list-table::
    :header-rows: 1
@@ -127,18 +135,18 @@ count agrees (``nets_rerouted=5``).
    * - ``_20954_``
      - 2
      - 2
-     - 0.97 um
-     - 8.02 um
-   * - ``_20953_``
-     - 4
-     - 5
-     - 78.67 um
-     - 80.99 um
+     - 1.42 um
+     - 7.37 um
+   * - ``net5132``
+     - 2
+     - 3
+     - 1.24 um
+     - 8.55 um
    * - ``spare_3_0_low``
      - 22
      - 19
-     - 4.97 um
-     - 4.86 um
+     - 5.37 um
+     - 6.48 um
    * - ``eco_status_active_n``
      - none
      - 2
@@ -148,10 +156,12 @@ count agrees (``nets_rerouted=5``).
      - none
      - 2
      - none
-     - 10.92 um
-
-Detailed routing met one violation in its first pass and none after the
-second. ``check_antennas`` found no violation on the new wires.
+     - 10.49 um
+   * - ``net2308`` (not touched)
+     - 22
+     - 22
+     - 80.90 um
+     - 80.93 um
 
 Time of each step
 -----------------
@@ -161,25 +171,23 @@ Time of each step
 
    * - Step
      - Time
-   * - synthesis of the patched RTL (``make metal-trial-synth``)
-     - 14 s
    * - copy of the routed tile and its DEF
      - 0 s
-   * - change, with global route 0.5 s and detailed route 1.4 s
-     - 3 s
+   * - change, with global and detailed route
+     - 4 s
    * - final report (``do-6_report``)
-     - 8 s
+     - 9 s
    * - GDS merge (``do-gds``)
-     - 12 s
+     - 15 s
    * - DEF and netlist
      - 1 s
    * - sign-off (frozen, equiv, routing, timing on 4 threads)
-     - 1,269 s
-   * - whole ``make metal-trial``, synthesis already built
-     - 21 min 34 s
+     - 1,426 s
+   * - whole ``make metal-trial``, synthesis of the patched RTL already built
+     - 24 min 15 s
 
-A second run of ``make metal-trial`` chose the same spares and gave the
-same sign-off figures in 19 min 57 s, of which the sign-off took 1,172 s.
+The synthesis of the patched RTL (``make metal-trial-synth``) ran before,
+while the release's tile was still being routed.
 
 Sign-off
 --------
@@ -187,50 +195,56 @@ Sign-off
 ``signoff run build/metal_trial/ufd_tile_metal_trial.toml -j 4 --only
 frozen,equiv,routing,timing --out build/signoff_trial``::
 
-  PASS  frozen       3 of 3 items passed, 143 s
-  PASS  equiv        5 of 5 items passed, 266 s
-  PASS  routing      5 of 5 items passed, 330 s
-  PASS  parasitics   3 of 3 items passed, 437 s
-  PASS  electrical   13 of 13 items passed, 438 s
-  PASS  slack        30 of 30 items passed, 438 s
-  PASS  corners      11 of 11 items passed, 438 s
-  PASS  exceptions   3 of 3 items passed, 1258 s
-  PASS  clocks       16 of 16 items passed, 1258 s
-  PASS  constrained  19 of 19 items passed, 1258 s
-  PASS  sdc          21 of 21 items passed, 1262 s
-  figures: wire_length_um=2.3873e+05 period_ns=1.25 setup_slack_ns=0.025622 hold_slack_ns=0.006447 ...
+  PASS  frozen       3 of 3 items passed, 168 s
+  PASS  equiv        5 of 5 items passed, 292 s
+  PASS  routing      5 of 5 items passed, 357 s
+  PASS  parasitics   3 of 3 items passed, 467 s
+  PASS  electrical   13 of 13 items passed, 467 s
+  PASS  slack        30 of 30 items passed, 467 s
+  PASS  corners      11 of 11 items passed, 467 s
+  PASS  exceptions   3 of 3 items passed, 1415 s
+  PASS  clocks       16 of 16 items passed, 1415 s
+  PASS  constrained  19 of 19 items passed, 1416 s
+  PASS  sdc          21 of 21 items passed, 1419 s
+  figures: wire_length_um=2.3895e+05 period_ns=1.25 setup_slack_ns=0.012646 hold_slack_ns=0.007777 ...
   SIGNOFF PARTIAL ufd_tile_metal_trial (not signed off): 11 passed; not run: lock, design, bench, ...
 
 ``frozen`` found 0 changes in base layers, pins and outline, with 0 cells
-added, removed, resized or moved. ``equiv`` proved all 2,614 registers'
-next states and all 1,193 outputs equal to the synthesis of the changed RTL.
-
-The routed tile with spares was timed by the same sign-off group before
-the change (``--only timing`` on its own DEF, 1,088 s).
+added, removed, resized or moved. ``equiv`` passed against the synthesis
+of the changed RTL.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Before
-     - After
+     - Release 1.3 tile (its sign-off run)
+     - After the change
    * - setup WNS, worst mode and corner
-     - +25.6 ps
-     - +25.6 ps
+     - +12.6 ps
+     - +12.6 ps
    * - hold WNS, worst mode and corner
-     - +6.4 ps
-     - +6.4 ps
-   * - setup slack at bit 11's D, func SS
-     - +312.6 ps (from ``spine_rst``)
-     - +232.9 ps (from ``spine_rst``)
-   * - hold slack at bit 11's D, func FF
-     - +67.7 ps (from ``spine_active``)
-     - +86.7 ps (from ``queue_overflow``)
+     - +7.8 ps
+     - +7.8 ps
+   * - wire length
+     - 238,920 um
+     - 238,950 um
 
-The worst paths are the same before and after (setup from
-``link_l_boundary`` at SS, hold into a cluster cell's scan input at FF).
-The path to bit 11 lost 80 ps of setup to the two gates and about 20 um of
-new wire to the island and back, with 233 ps left.
+The tile's worst setup and hold slacks did not move. The slacks at bit
+11's D pin were not read out in this run.
+
+First run, on a tile with spares before their commit
+----------------------------------------------------
+
+The same change ran first on a tile with spares built from the spares
+branch before it was committed (``make metal-trial
+METAL_TRIAL_BASE=/var/cache/wt-spares-build/tile``). It took the same
+spares and touched 5 nets, all of them changed, in 21 min 34 s, of which
+the sign-off took 1,269 s; a second run chose the same spares in 19 min
+57 s. Its sign-off passed the same groups with setup +25.6 ps and hold
++6.4 ps before and after the change. At bit 11's D, setup went from
++312.6 to +232.9 ps (from ``spine_rst``) and hold from +67.7 ps (from
+``spine_active``) to +86.7 ps (from ``queue_overflow``): the two gates and
+about 20 um of new wire to the island and back cost 80 ps.
 
 Trial of the mechanics on release 1.2
 -------------------------------------
@@ -292,8 +306,7 @@ Not checked
 - The testbench, gate-level simulation, crossings, structure, DRC, LVS,
   antenna, power and drop checks of the sign-off were not run on the
   changed tile. The patched testbench was not run.
-- The tile with spares was a build of the spares branch before it was
-  committed. The trial must be run again on the committed tile.
+- The slacks at bit 11's D pin were read on the first run only.
 - The router's DRT-1231 stop did not occur, so the script has no handling
   for it.
 - No change was tried at the top.
