@@ -283,8 +283,9 @@ Failures seen
 A change at the top
 -------------------
 
-The top also gets islands (30, in three rows of ten across the band
-between the two rows of tiles, one of each kind per island). A metal-only
+The top also gets islands of 12 cells on a grid of ten columns and three
+rows over the band between the two rows of tiles; in the release 1.3 run
+28 of the 30 grid cells held logic and got one. A metal-only
 change there would follow the same pattern:
 
 - A patch under ``eco/`` applied to a copy of the RTL, synthesized by the
