@@ -70,14 +70,28 @@ proc swap {inst master} {
   }
 }
 
+# FRESH TIMING
+# After swaps, the timer's incremental update left stale arrivals behind:
+# once a batch of 2,783 cells had gone back, the worst setup slack read
+# -768.1 ps at the detector's clock gate enable, whose full path report
+# gives +573.8 ps and whose input delay counts from a register's clock pin.
+# Every batch after it was then refused. So every slack is read only after
+# all arrivals are found again, which costs about one full timing.
+proc fresh_timing {} {
+  sta::arrivals_invalid
+}
+
 proc setup_wns {} {
+  fresh_timing
   sta::time_sta_ui [sta::worst_slack_cmd max]
 }
 
 proc hold_wns {} {
+  fresh_timing
   sta::time_sta_ui [sta::worst_slack_cmd min]
 }
 
+# The caller makes the timing fresh before a pass over the cells.
 proc cell_slack {pins kind} {
   set worst 1e30
   foreach pin $pins {
@@ -145,10 +159,49 @@ proc swap_list {original} {
   lsort -index 0 $lines
 }
 
+# CELLS BESIDE A HOLD PATH
+# A swapped cell can take a hold path down without a pin of its own under
+# the margin: a lighter load on a net of the path speeds the path's driver,
+# and a register on the clock net of the path's start or end moves that
+# clock's arrival. A routed tile at 5.99 ps went to 5.82 ps so, through a
+# register's output net to the next register's scan input. Every swapped
+# cell on such a net of a path under the margin is returned.
+proc beside_hold_paths {margin original} {
+  set nets {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_nets -quiet -of_objects $pin} net] || ![llength $net] || $net eq "NULL"} continue
+      dict set nets [get_full_name $net] $net
+    }
+    set end [get_property $path endpoint]
+    if {![catch {get_cells -quiet -of_objects $end} cell] && [llength $cell]} {
+      foreach clock [get_pins -quiet [get_full_name $cell]/CLK] {
+        set net [get_nets -quiet -of_objects $clock]
+        if {[llength $net] && $net ne "NULL"} {
+          dict set nets [get_full_name $net] $net
+        }
+      }
+    }
+  }
+  set found {}
+  dict for {name net} $nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL" && [dict exists $original $inst] && [[$inst getMaster] getName] ne [dict get $original $inst]} {
+        dict set found $inst 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 # HOLD AT THE FAST CORNER
 # Every candidate that has a pin under the hold margin is kept from moving in
 # later rounds, and a swapped one goes back. A design already under the
-# margin before the swap may not get worse.
+# margin before the swap may not get worse by more than 0.05 ps, as for
+# setup: a routed tile at 2.31 ps failed on a change below 0.05 ps with no
+# swapped cell under the margin.
 if {$step eq "hold"} {
   set hold_margin $::env(VT_HOLD_MARGIN)
   set floor_file $folder/hold_floor.txt
@@ -163,7 +216,7 @@ if {$step eq "hold"} {
   set file [open $floor_file]
   set hold_before [string trim [read $file]]
   close $file
-  set hold_floor [expr {min($hold_margin, $hold_before)}]
+  set hold_floor [expr {$hold_before < $hold_margin ? $hold_before - 0.05 : $hold_margin}]
 
   set kept {}
   foreach line [read_list $::env(VT_KEEP) 1] {
@@ -172,11 +225,15 @@ if {$step eq "hold"} {
   set dropped 0
   set vetoed 0
   while 1 {
+    fresh_timing
     set offenders {}
     foreach inst $candidates {
       if {[cell_slack [dict get $pins $inst] min] < $hold_margin} {
         lappend offenders $inst
       }
+    }
+    foreach inst [beside_hold_paths $hold_margin $original] {
+      lappend offenders $inst
     }
     set reverted 0
     foreach inst $offenders {
@@ -211,9 +268,10 @@ if {$step eq "hold"} {
 # SETUP AT THE SLOW CORNER
 # A cell is moved only while every path through it keeps the setup margin.
 # A design already under the margin may not get worse by more than 0.05 ps.
-# A move ends once 16 single cells in a row have gone back: a tile at
-# 12.5 ps, under its 20 ps margin, sent back single cells one by one, 1,900
-# of them in 23 minutes, with or without the allowance.
+# A move ends once 16 single cells in a row have gone back. Before the
+# timing was made fresh, a tile at 12.5 ps, under its 20 ps margin, sent
+# back single cells one by one, 1,900 of them in 23 minutes, every one on a
+# stale reading.
 if {$step eq "setup"} {
   set kept {}
   foreach line [read_list $::env(VT_KEEP) 1] {
@@ -247,6 +305,7 @@ if {$step eq "setup"} {
   set batch_max [expr {16 * $batch_min}]
   foreach move $::env(VT_MOVES) {
     lassign [split $move :] from to
+    fresh_timing
     set ranked {}
     foreach inst $free {
       if {[threshold [[$inst getMaster] getName]] ne $from} continue
@@ -269,6 +328,7 @@ if {$step eq "setup"} {
       incr updates
       puts "vt batch: $updates, [llength $batch] cells, [llength $queue] left"
       flush stdout
+      fresh_timing
       set missed {}
       foreach inst $batch {
         if {[cell_slack [dict get $pins $inst] max] < $setup_margin} {
