@@ -17,7 +17,7 @@ TILE_GLOBAL_PLACE_SCRIPTS := $(addprefix flow/tile/,post_global_place.tcl flow_c
   flow/spares/spares.tcl
 TILE_ROUTE_CONFIG := $(CURDIR)/flow/tile/route.mk
 REPAIR_SCRIPTS := $(addprefix flow/repair/,scenes.tcl resolve.tcl resolved_sdc.tcl repair.mk)
-TILE_CTS_SCRIPTS := $(addprefix flow/tile/,pre_cts.tcl post_cts.tcl) $(REPAIR_SCRIPTS)
+TILE_CTS_SCRIPTS := $(addprefix flow/tile/,pre_cts.tcl post_cts.tcl) flow/spares/spare_clocks.tcl $(REPAIR_SCRIPTS)
 TILE_ROUTE_SCRIPTS := $(addprefix flow/tile/,pre_global_route.tcl post_global_route.tcl) $(REPAIR_SCRIPTS)
 
 # CONTENT STAMPS

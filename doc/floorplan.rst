@@ -234,7 +234,7 @@ level's ``config.mk``. Each island holds:
      - ``SDFHx1``
      - 1
      - 1
-     - ``D``, ``SE``, ``SI`` tie-low, ``CLK`` on ``clk``
+     - ``D``, ``SE``, ``SI`` tie-low; ``CLK`` on a gated leaf net (tile) or ``clk`` (top)
    * - ``tiehi``, ``tielo``
      - ``TIEHIx1``, ``TIELOx1``
      - 1 each
@@ -259,12 +259,20 @@ dont_touch sink (ODB-0370). It is RVT already, which the threshold-voltage
 stage never changes, since it only moves cells from SLVT to LVT and from
 LVT to RVT.
 
-The spare flop hangs on the root ``clk`` net, and the tree builder gives it a
-leaf like any register. Its ``SE`` and ``SI`` are tied low, so it joins no
-scan chain. We first tied its clock low, which costs no clock power, but the
-timer then reports an unclocked register, and the flow checks after global
-placement fail on it. A clocked spare costs one clock pin an island, 20 on a
-tile against its 2,614 registers.
+At the top, the spare flop hangs on the root ``clk`` net, and the tree
+builder gives it a leaf like any register. At the tile, the flop leaves the
+clock net before the tree is built and, once the tree stands, joins the
+nearest leaf net behind a clock gate (``flow/spares/spare_clocks.tcl``,
+from the tile's hooks before and after the tree). On the free-running
+clock, the tile's 20 spare flops were sinks that the tree builder had to
+reach wherever their islands lay: the tree ahead of the gates grew from 53
+to 59 buffers on the same placement, and their clock pins switched in
+every cycle. Behind a gate they switch only in the gate's enabled cycles,
+under 5% at the workload. Its ``SE`` and ``SI`` are tied low, so it joins
+no scan chain. We first tied its clock low, which costs no clock power, but
+the timer then reports an unclocked register, and the flow checks after
+global placement fail on it. A fix that uses the flop moves its clock pin,
+in metal, to the leaf net of the registers it joins, if that is another.
 
 The islands stand on a grid over the area they serve, each at the middle of
 the bounding box of the cells it covers in its grid cell. The island then

@@ -466,8 +466,11 @@ A fix that uses a spare works as follows:
 - For a mux, the select goes to ``A2`` of the ``AO22`` and to the input of
   the island's ``muxsel`` inverter, whose output drives ``B2``. ``A1`` is
   then the input taken when the select is 1, and ``B1`` the other.
-- The spare flop is already on a clock leaf. Only its ``D`` moves. ``SE``
-  and ``SI`` stay tied low, unless the fix also puts the flop into a chain.
+- The spare flop is already on a clock leaf: at the tile a leaf net behind a
+  clock gate, at the top a leaf of the free-running tree. Its ``D`` moves,
+  and at the tile its ``CLK`` moves to the leaf net of the registers it
+  joins, if that is another. ``SE`` and ``SI`` stay tied low, unless the
+  fix also puts the flop into a chain.
 - Reroute only the nets whose pins changed, as the ECO stage does
   (``flow/eco/repair.tcl``), and run the sign-off on the result.
 

@@ -28,8 +28,10 @@ foreach entry $::env(SPARE_MIX) {
 }
 
 # CLOCK
-# The spare flop hangs on the root clock net, so that the tree builder gives
-# it a leaf. A flop with its clock tied off is an unclocked register to the
+# The spare flop hangs on the root clock net, so that the flow checks see a
+# clocked register. At the top the tree builder gives it a leaf; the tile
+# moves it behind a clock gate around the tree (spare_clocks.tcl). A flop
+# with its clock tied off is an unclocked register to the
 # timer, which the flow checks fail.
 set clock_port [$block findBTerm $::env(SPARE_CLOCK)]
 if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {

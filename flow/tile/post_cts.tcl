@@ -1,5 +1,12 @@
 source $::env(REPAIR_SCENES)
 
+# SPARE FLOPS
+# Each joins the nearest leaf net behind a clock gate, before the timing
+# repair sees the loads. Every register lies within 12.5 um of an island, so
+# a flop more than 15 um from every gated register means a fault.
+source [file join [file dirname [info script]] .. spares spare_clocks.tcl]
+spare_clocks_attach spare_ 15
+
 # CONSTRAINTS
 # Each corner takes the port delays that the sign-off resolves on this
 # placement, each against its own reference register.
