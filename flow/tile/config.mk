@@ -36,6 +36,15 @@ export REMOVE_ABC_BUFFERS = 1
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 
+# Timing-driven placement weights nets by the repairs that it tries, but
+# keeps none of them. Kept, they were 2,383 buffers a tile, chosen before the
+# tree on a rough placement by a timer that reads the tile's register paths
+# through OA332 cells up to 17 ps slower than the sign-off and its link
+# outputs about 30 ps slower (runs/timing_causes_1.3.rst). The placement's
+# own repair_design still mends slew and capacitance, and the repair behind
+# the tree, timed as the sign-off times, adds what setup needs.
+export GPL_KEEP_OVERFLOW = 0
+
 # Routability aims at 75% of the routing capacity, not 100%, because the band
 # along the spine edge has no M6, and at 100% and 90% the global routes over
 # the spine logic there overflowed.
