@@ -260,7 +260,8 @@ stage never changes, since it only moves cells from SLVT to LVT and from
 LVT to RVT.
 
 At the top, the spare flop hangs on the root ``clk`` net, and the tree
-builder gives it a leaf like any register. At the tile, the flop leaves the
+builder gives it a leaf like any register. So it does at the tile in
+release 1.3. In the flow after it, the tile's flop leaves the
 clock net before the tree is built and, once the tree stands, joins the
 nearest leaf net behind a clock gate (``flow/spares/spare_clocks.tcl``,
 from the tile's hooks before and after the tree). On the free-running
@@ -302,8 +303,9 @@ cell centres and the middle of the island.
      - 10 x 3, 33.66 x 31.63 um
      - 23.1 um
 
-On the final layouts the worst distance is 12.53 um on the tile and
-21.99 um at the top (``runs/spares.rst``). Buffers are left out of the top's
+On the final layouts of release 1.3 the worst distance is 12.55 um on the
+tile and 23.00 um at the top (``make tile-spares`` and ``make top-spares``,
+``runs/release_1.3.rst``). Buffers are left out of the top's
 logic. The flow adds them at ports and in repair, after the islands are
 placed, and a fix can tap their nets at the logic on either side. Without
 that rule a repair buffer in the strip under ``u_log`` lay 27.5 um from its
@@ -324,20 +326,21 @@ the tie cells of the tile edges.
      - 24,887
      - 1.3%
    * - Top
-     - 29
-     - 348
-     - 8,400
-     - 4.1%
+     - 28
+     - 336
+     - 8,402
+     - 4.0%
    * - Chip, eight tiles and the top
-     - 189
-     - 2,908
-     - 207,496
+     - 188
+     - 2,896
+     - 207,498
      - 1.4%
 
 The tile's count is set by the 1 to 2% of its logic that we aim for. The
 top's is set by the distance bound, because its logic lies thinly over the
-whole band. One grid cell of the top (column 2, row 1) holds no logic after
-global placement and gets no island.
+whole band. A grid cell of the top that holds no logic after global
+placement gets no island: in release 1.3 those were column 4, rows 1 and
+2, so 28 of the 30 grid cells hold one.
 
 Note that the spares count as placed cells, not logic cells. They are not in
 the synthesized netlist, so the synthesized cell counts and the tile's
