@@ -182,9 +182,12 @@ on this run splits it:
      - 0.083
      - 0.071
 
-The spare flops hang on the free-running clock. The tree ahead of the gates
-grew from 185 to 209 buffers to reach the 20 islands, and the flops' own
-clock pins draw the 0.019 mW of the spares, about 0.08 mW in all. The
+The spare flops hang on the free-running clock. The tile's clock buffers
+grew from 185 to 209, of them 49 to 61 ahead of the gates, and the flops'
+own clock pins draw the 0.019 mW of the spares, about 0.08 mW in all. (A
+later run on this placement with the spare flops kept off the tree,
+``tile_aims_1.3.rst``, showed that they account for 6 of the 12 buffers
+that the tree ahead of the gates gained; the rest follows the placement.) The
 threshold-voltage stage, working under its margin, saved less leakage than
 in 1.2, though the tile still leaks less.
 
