@@ -49,6 +49,8 @@ repair_scenes_top,303ef1c+repair,top,final DEF from the placement of 1.2 on the 
 metal_trial_tile,303ef1c+spares+trial,tile,metal-only change on two spare cells of the routed tile with spares to GDS and the frozen equiv routing and timing checks of sign-off (11 passed),+25.6 ps,0 ps,+6.4 ps,-,0,-
 integration_1.3_tile,a978f39,tile,GDS through the threshold-voltage and ECO stages and whole sign-off from a fresh clone (SIGNOFF PASS 29 passed); one gcell edge into the routing reserve,+12.6 ps,0 ps,+7.8 ps,0,0,3964.2 um2
 integration_1.3_top,a978f39,top,GDS through the threshold-voltage and ECO stages (445 hold buffers) and whole sign-off from a fresh clone (SIGNOFF PASS 30 passed); check-flat-timing fails at -7.8 ps flat setup by the router's timer,+29.9 ps,0 ps,+12.7 ps,0,0,1946.8 um2
+release_1.3_tile,eac9ba2,tile,GDS through the threshold-voltage and ECO stages and whole sign-off from a fresh clone in make release (SIGNOFF PASS 29) and under the release bars (SIGNOFF PASS 30),+12.6 ps,0 ps,+7.8 ps,0,0,3964.2 um2
+release_1.3_top,eac9ba2,top,GDS through the threshold-voltage and ECO stages and whole sign-off from a fresh clone in make release (SIGNOFF PASS 30) and under the release bars (SIGNOFF PASS 31) then make handoff with every read back,+29.9 ps,0 ps,+12.7 ps,0,0,1946.8 um2
 metal_trial_tile_1.3,eac9ba2,tile,metal-only change on two spare cells of the release 1.3 run's routed tile to GDS and the frozen equiv routing and timing checks of sign-off (11 passed; 6 nets rerouted),+12.6 ps,0 ps,+7.8 ps,-,0,-
 tile_aims_attempt2,eac9ba2+spare clocks+vt timing,tile,GDS from the release's placement with the spare flops on gated leaves; sign-off stopped after its power group (0.601 mW; 312 ECO hold buffers),+4.0 ps,0 ps,+7.5 ps,0,-,-
 tile_aims_attempt3,24a137d,tile,GDS from the floorplan and whole sign-off without --record (29 passed; record fails on the 1.2 figures; 0.615 mW; 30276 placed cells),+11.6 ps,0 ps,+6.0 ps,0,0,3917.5 um2
