@@ -40,8 +40,8 @@ LEFs read back, and both GDS files matched their LEFs (the top's with 8
 tiles and 2 SRAMs).
 
 The layouts repeat those of the integration run of a978f39
-(``integration_1.3.rst``): the tile's placed database and final DEF are
-byte for byte that run's, and every figure of both sign-off runs below
+(``integration_1.3.rst``): the tile's placed database and the final DEF
+files of both levels are byte for byte that run's, and every figure of both sign-off runs below
 equals that record to the last digit. ``runs/signoff.csv`` is the one that
 the two ``--record`` runs wrote.
 
