@@ -318,6 +318,13 @@ Each readout board sends one 32-bit word a round on its valid-only stream
 (layout in :doc:`interface`). Stream ``b`` carries the raw stabilizer bits
 of X strip ``b`` and Z strip ``b`` and an 8-bit round tag.
 
+Each stream has two input registers in a row. A word normally passes
+through the first straight into the assembler. While that word waits (for
+the base tag after a core reset, or for its slot during an advance), a word
+that comes on the same stream is kept in the second register and follows
+it. A wait lasts at most 8 cycles, and the interface allows no more than
+two words of one stream in that time, so no word is lost there.
+
 Round assembler
 ~~~~~~~~~~~~~~~
 
@@ -328,16 +335,26 @@ lagging). A word with tag ``t``:
 
 - ``t`` in ``T .. T+2``: fills its stream's place in that slot, opening the
   slot if needed.
-- ``t`` in ``T+3 .. T+127``: closes the oldest rounds, in order, until ``t``
-  fits, and then fills. Each round closed this way with a word missing is
-  *forced closed*. At most three rounds close so, one for each slot, and the
-  tags between them and ``t`` are passed over with no round.
+- ``t`` in ``T+3 .. T+127``: starts an *advance*, which closes the oldest
+  rounds, in order, until ``t`` fits, and then fills. Each round closed this
+  way with a word missing is *forced closed*. At most three rounds close so,
+  those of the three slots as they stand when the word arrives, one a cycle.
+  The tags between them and ``t - 2`` are then passed over with no round, in
+  one step with the last close.
 - ``t`` in ``T-128 .. T-1``: a late word, which is discarded and sets the
   sticky ``late_word`` flag.
 
 A word for a place that is already filled replaces nothing and sets
-``late_word``. After a core reset the first accepted word sets ``T`` to its
-own tag.
+``late_word``. After a core reset the first accepted words set ``T`` to the
+oldest of their tags, counted modulo 256 (of 255 and 0, 255), which is the
+tag that every other tag of that cycle lies 0 to 127 ahead of. Where no tag
+is so placed, the lowest stream's tag is taken.
+
+Where several words ahead arrive in one cycle, the furthest starts the
+advance. A word that arrives during an advance for a tag below ``t - 2``
+lies below the ``T`` that the word ahead sets, so it is late. A word for a
+later tag waits until the advance ends and is then placed, or starts an
+advance of its own.
 
 Rounds close in tag order. The oldest slot closes when all four words are
 in, or when its deadline (``deadline`` cycles after the slot's first word,
@@ -387,7 +404,7 @@ cycles, within the limit of 6. Two cases take longer:
   oldest first, so each older round still waiting adds a cycle. Five
   cycles were the most seen in the bench (``runs/latency_tests.rst``).
 - The first words after a core reset wait one cycle in the stream input
-  registers while the lowest tag becomes the base, so a round closed by
+  registers while the oldest tag becomes the base, so a round closed by
   them reaches the tiles in 4 cycles.
 
 A round closed at its deadline has no last word, and only its order and
