@@ -113,7 +113,8 @@ Syndrome streams
 
 Each stream carries one word a round, in a single cycle with ``valid``
 high. There is no back-pressure. Words of different streams may arrive in
-any order and any cycle.
+any order and any cycle. One stream sends no more than two words in any
+128 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -319,11 +319,11 @@ Each readout board sends one 32-bit word a round on its valid-only stream
 of X strip ``b`` and Z strip ``b`` and an 8-bit round tag.
 
 Each stream has two input registers in a row. A word normally passes
-through the first straight into the assembler. While that word waits (for
-the base tag after a core reset, or for its slot during an advance), a word
-that comes on the same stream is kept in the second register and follows
-it. A wait lasts at most 8 cycles, and the interface allows no more than
-two words of one stream in that time, so no word is lost there.
+through the first straight into the assembler. While that word waits (one
+cycle for the base tag after a core reset, or for its slot during an
+advance, up to 125 cycles for one advance), a word that comes on the same
+stream is kept in the second register and follows it. A third word that
+comes while both registers hold a word is lost.
 
 Round assembler
 ~~~~~~~~~~~~~~~
@@ -339,8 +339,8 @@ lagging). A word with tag ``t``:
   rounds, in order, until ``t`` fits, and then fills. Each round closed this
   way with a word missing is *forced closed*. At most three rounds close so,
   those of the three slots as they stand when the word arrives, one a cycle.
-  The tags between them and ``t - 2`` are then passed over with no round, in
-  one step with the last close.
+  The tags between them and ``t - 2`` are then passed over with no round,
+  one a cycle.
 - ``t`` in ``T-128 .. T-1``: a late word, which is discarded and sets the
   sticky ``late_word`` flag.
 

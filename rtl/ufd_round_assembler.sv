@@ -27,7 +27,9 @@ module ufd_round_assembler (
   // The slot marked by the one-hot head holds tag base_tag, and the next two in circular order hold
   // the following tags.
   logic [2:0] head;
-  logic [1:0] burst;
+  logic passing;                                               // an advance passes tags over
+  logic [7:0] target;                                          // base tag at the advance's end
+  logic passing_now;
   logic [2:0][3:0] present;
   logic [2:0][3:0][19:0] slot_word;
   logic [2:0][11:0] remaining;
@@ -104,12 +106,20 @@ module ufd_round_assembler (
 
   assign valid = word_valid & {4{base_valid}};
 
+  // While an advance passes tags over, every word below its target is late and the others wait until
+  // the base tag reaches it.
+  assign passing_now = passing & (|doomed | (base_tag != target));
+
   for (genvar b = 0; b < 4; b++) begin : g_offset
     logic [7:0] offset;
+    logic [7:0] beyond_target;
     logic behind_prefix;
     logic beyond_window;
+    logic judged;
 
     assign offset = word_offset[b];
+    assign beyond_target = word[b][27:20] - target;
+    assign judged = valid[b] & ~passing_now;
     assign behind_prefix = ((offset == 8'd0) & closed_prefix[0])
                          | ((offset == 8'd1) & closed_prefix[1])
                          | ((offset == 8'd2) & closed_prefix[2]);
@@ -117,44 +127,45 @@ module ufd_round_assembler (
                          : closed_prefix[1] ? (offset[6:0] >= 7'd5)
                          : closed_prefix[0] ? (offset[6:0] >= 7'd4)
                          : (offset[6:0] >= 7'd3);
-    assign late[b] = valid[b] & (offset[7] | behind_prefix);
-    assign placeable[b] = valid[b] & ~late[b] & (offset < 8'd3);
-    assign forcing[b] = valid[b] & ~offset[7] & beyond_window;
+    assign late[b] = passing_now ? (valid[b] & beyond_target[7]) : (valid[b] & (offset[7] | behind_prefix));
+    assign placeable[b] = judged & ~late[b] & (offset < 8'd3);
+    assign forcing[b] = judged & ~offset[7] & beyond_window;
     assign at_head[b] = placeable[b] & (offset == 8'd0);
-    assign at_three[b] = valid[b] & (offset == 8'd3);
+    assign at_three[b] = judged & (offset == 8'd3);
     assign offset_slot[b] = placeable[b] ? to_physical(3'b001 << offset[1:0], head) : 3'b000;
     assign repeated[b] = |(offset_slot[b] & {present[2][b], present[1][b], present[0][b]});
     assign fill_head[b] = at_head[b] & ~head_present[b];
   end
 
   // CLOSE DECISION
-  // A word three or more rounds beyond the open slots forces the head closed, one round a cycle. After
-  // three forced closes with every slot empty the base tag steps on without rounds instead, so a far
-  // tag never floods the queue.
+  // A word three or more rounds beyond the open slots starts an advance. It closes the head at once and
+  // marks every slot before the furthest word's new place, and the marked slots close one a cycle. Any
+  // tags left below the target are then passed over, one a cycle. A word further ahead waits until the
+  // advance ends, so an advance closes at most the three slots.
   logic complete;
   logic expiring;
-  logic any_forcing;
+  logic in_advance;
+  logic start;
   logic skip;
   logic force_close;
   logic close;
 
   assign complete = &(head_present | fill_head);
   assign expiring = head_open & head_last;
-  assign any_forcing = |forcing;
-  assign skip = any_forcing & (burst == 2'd3) & ~|open & ~|doomed & ~|placeable;
-  assign force_close = any_forcing & ~skip;
+  assign in_advance = |doomed | passing_now;
+  assign start = |forcing & ~in_advance;
+  assign skip = passing_now & ~|doomed;
+  assign force_close = start;
   assign close = complete | expiring | head_doomed | force_close;
   assign advance = close | skip;
 
-  // Every slot before the furthest word's new place closes, in order. Only the slots of the burst's
-  // first cycle are marked, which bounds a burst to three rounds.
   logic [2:0] doom_order;
   logic [2:0] doom_slot;
 
   always_comb begin
     doom_order = 3'b000;
     for (int b = 0; b < 4; b++) begin
-      if (forcing[b] && burst == 2'd0) begin
+      if (forcing[b] && !in_advance) begin
         doom_order[0] = 1'b1;
         doom_order[1] = doom_order[1] | (word_offset[b][6:0] >= 7'd4);
         doom_order[2] = doom_order[2] | (word_offset[b][6:0] >= 7'd5);
@@ -164,11 +175,47 @@ module ufd_round_assembler (
 
   assign doom_slot = to_physical(doom_order, head);
 
-  // A word at offset 3 takes the head slot freed by this cycle's close, and a word further on waits
-  // in its input register until its slot is free.
+  // Where all three slots close, the advance ends with the base tag two below the furthest word
+  logic [3:0] furthest;
+  logic [7:0] furthest_tag;
+
+  for (genvar b = 0; b < 4; b++) begin : g_furthest
+    logic [3:0] beaten;
+
+    for (genvar o = 0; o < 4; o++) begin : g_other
+      if (o < b) begin : g_before
+        assign beaten[o] = forcing[o] & (word_offset[o][6:0] >= word_offset[b][6:0]);
+      end else if (o > b) begin : g_after
+        assign beaten[o] = forcing[o] & (word_offset[o][6:0] > word_offset[b][6:0]);
+      end else begin : g_self
+        assign beaten[o] = 1'b0;
+      end
+    end
+
+    assign furthest[b] = forcing[b] & ~|beaten;
+  end
+
+  always_comb begin
+    furthest_tag = '0;
+    for (int b = 0; b < 4; b++) begin
+      furthest_tag = furthest_tag | ({8{furthest[b]}} & word[b][27:20]);
+    end
+  end
+
+  // A word at offset 3 takes the head slot freed by this cycle's close, unless an advance starting now
+  // passes its tag over. A word further on waits in its input register until its slot is free.
   logic [3:0] store_three;
 
-  assign store_three = at_three & {4{close}};
+  logic passes_three;
+
+  always_comb begin
+    passes_three = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      passes_three = passes_three | (forcing[b] & (word_offset[b][6:0] >= 7'd6));
+    end
+  end
+
+  assign store_three = at_three & {4{close & ~(start & passes_three)}};
   assign hold = word_valid & ~late & ~placeable & ~store_three;
 
   // ROUND AS USED
@@ -298,17 +345,25 @@ module ufd_round_assembler (
     if (rst) begin
       base_valid <= 1'b0;
       head <= 3'b001;
-      burst <= 2'd0;
+      passing <= 1'b0;
     end else begin
       base_valid <= base_valid | first_valid;
       if (close) begin
         head <= {head[1:0], head[2]};
       end
-      if (!any_forcing) begin
-        burst <= 2'd0;
-      end else if (force_close && !complete && !expiring && burst != 2'd3) begin
-        burst <= burst + 2'd1;
+      if (start) begin
+        passing <= doom_order[2];
+      end else if (!passing_now) begin
+        passing <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      target <= 8'd0;
+    end else if (start) begin
+      target <= furthest_tag - 8'd2;
     end
   end
 

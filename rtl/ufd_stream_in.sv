@@ -18,21 +18,42 @@ module ufd_stream_in (
 );
 
   // BASE TAG
-  // The first words after a reset wait a cycle in their registers, and the lowest stream's tag becomes
-  // the base. Offsets to the base are formed as words arrive, so the assembler starts from a register.
+  // The first words after a reset wait a cycle in their registers, and the oldest of their tags becomes
+  // the base. A tag is the oldest when every other one lies 0 to 127 ahead of it, modulo 256.
   logic [3:0] taken;
   logic [3:0][7:0] port_tag;
+  logic [3:0][7:0] held_tag;
+  logic [3:0] oldest;
 
   for (genvar b = 0; b < 4; b++) begin : g_port
     assign taken[b] = syn_valid[b] & accept;
     assign port_tag[b] = syn_data[b][27:20];
+    assign held_tag[b] = word[b][27:20];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_oldest
+    logic [3:0] behind;
+
+    for (genvar o = 0; o < 4; o++) begin : g_other
+      logic [7:0] distance;
+
+      assign distance = held_tag[o] - held_tag[b];
+      assign behind[o] = word_valid[o] & distance[7];
+    end
+
+    assign oldest[b] = word_valid[b] & ~|behind;
   end
 
   always_comb begin
-    first_tag = word[3][27:20];
+    first_tag = held_tag[3];
     for (int b = 2; b >= 0; b--) begin
       if (word_valid[b]) begin
-        first_tag = word[b][27:20];
+        first_tag = held_tag[b];
+      end
+    end
+    for (int b = 3; b >= 0; b--) begin
+      if (oldest[b]) begin
+        first_tag = held_tag[b];
       end
     end
   end
@@ -40,50 +61,79 @@ module ufd_stream_in (
   assign first_valid = ~base_valid & |word_valid;
 
   // INPUT REGISTERS
+  // The first register holds the word that the assembler sees. A word that comes while it waits goes
+  // into the second, and follows it.
   for (genvar b = 0; b < 4; b++) begin : g_stream
-    logic word_clk;
+    logic free;
+    logic load;
+    logic queue_valid;
+    logic queue_load;
+    logic [27:0] queue_word;
     logic [27:0] word_held;
-    logic [7:0] offset_same;
-    logic [7:0] offset_stepped;
-    logic [7:0] offset_first;
     logic [7:0] offset_held;
+    logic [7:0] next_tag;
+    logic word_clk;
+    logic queue_clk;
+
+    assign free = ~word_valid[b] | ~hold[b];
+    assign load = free & (queue_valid | taken[b]);
+    assign queue_load = taken[b] & (free ? queue_valid : ~queue_valid);
 
     ufd_clock_gate u_word_gate (
       .clk(clk),
-      .enable(syn_valid[b]),
+      .enable(load),
       .test_enable(scan_en),
       .gated_clk(word_clk)
     );
 
+    ufd_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(queue_load),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
     always_ff @(posedge word_clk) begin
-      word_held <= syn_data[b];
+      word_held <= queue_valid ? queue_word : syn_data[b];
+    end
+
+    always_ff @(posedge queue_clk) begin
+      queue_word <= syn_data[b];
     end
 
     assign word[b] = word_held;
 
-    // A new word replaces one still waiting
     always_ff @(posedge clk) begin
       if (rst) begin
         word_valid[b] <= 1'b0;
+        queue_valid <= 1'b0;
       end else begin
-        word_valid[b] <= taken[b] | (word_valid[b] & hold[b]);
+        word_valid[b] <= load | ~free;
+        queue_valid <= free ? (queue_valid & taken[b]) : (queue_valid | taken[b]);
       end
     end
 
     // Every difference is formed before the choice, which keeps the late choices off the subtractions
-    assign offset_same = port_tag[b] - base_tag;
-    assign offset_stepped = port_tag[b] - base_tag - 8'd1;
-    assign offset_first = port_tag[b] - first_tag;
+    logic [7:0] offset_same;
+    logic [7:0] offset_stepped;
+    logic [7:0] offset_first;
+    logic [7:0] held_first;
+
+    assign next_tag = queue_valid ? queue_word[27:20] : port_tag[b];
+    assign offset_same = next_tag - base_tag;
+    assign offset_stepped = next_tag - base_tag - 8'd1;
+    assign offset_first = next_tag - first_tag;
+    assign held_first = held_tag[b] - first_tag;
 
     always_ff @(posedge clk) begin
-      if (taken[b]) begin
+      if (load) begin
         if (!base_valid) begin
           offset_held <= offset_first;
         end else begin
           offset_held <= advance ? offset_stepped : offset_same;
         end
       end else if (first_valid) begin
-        offset_held <= word_held[27:20] - first_tag;
+        offset_held <= held_first;
       end else begin
         offset_held <= offset_held - {7'd0, advance};
       end
