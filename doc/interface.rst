@@ -513,6 +513,6 @@ SRAM contents
      - ``2 (n mod 128) + 1``
      - drop ``n``: ``[80:0]`` Z word, other fields as above
 
-Drops are numbered from 0 after each core reset. Bits above 103 of a log
-row are 0. A row that has never been written reads as whatever the SRAM
+Drops are numbered from 0 after each core reset. Bits 31:28 of each word of
+a history row are 0, and bits above 103 of a log row are 0. A row that has never been written reads as whatever the SRAM
 holds.

@@ -179,8 +179,8 @@ SYNC
 
 GROW_WHOLE
    For every edge with at least one active end: a half edge becomes full,
-   and an empty edge becomes full if both ends are active. A boundary edge
-   has one end.
+   and an empty edge becomes full if both ends are active. The boundary end
+   of a boundary edge is never active.
 
 GROW_HALF
    For every empty edge with at least one active end: it becomes half if
@@ -266,7 +266,8 @@ progress and then issues DROP in place of the next growth command. That
 drop is *forced*: it commits whatever the pointers and parities give,
 raises the sticky overrun flag (``corr_overrun`` and ring status), and marks
 the correction packet. A stream is never stalled. At most 3 rounds can close
-in one burst (one for each round slot), so the queue never overflows; a
+in one burst (one for each round slot), so the queue does not overflow at
+one round per 800 cycles; a
 tile that sees a push into a full queue sets its sticky ``queue_overflow``
 status bit.
 
@@ -297,9 +298,9 @@ Confidence figure
 -----------------
 
 Each tile sums the growth (0, 1 or 2) of its owned edges over the whole
-window in a pipelined adder tree and presents the sum on ``spine_volume``.
-At each DROP the tile holds the sum of the window as it stood before the
-drop, and the top adds the eight sums into the round's cluster-volume
+window in a pipelined adder tree. At each DROP the tile loads
+``spine_volume`` with the sum of the window as it stood before the drop,
+and the top adds the eight sums into the round's cluster-volume
 figure. The window has then been still for at least six cycles, which is
 longer than the adder pipeline, so the figure is exact for an ordinary
 drop. For a forced drop it can lag the state by the pipeline depth, and the
@@ -359,12 +360,16 @@ advance of its own.
 Rounds close in tag order. The oldest slot closes when all four words are
 in, or when its deadline (``deadline`` cycles after the slot's first word,
 ring-configurable) expires, or when it is forced closed. A slot that has no
-word yet has no deadline. The deadline is exact to the cycle: a word ``deadline - 1``
-cycles after the slot's first word is taken, and one ``deadline`` cycles
-after it is late. A word more than five rounds ahead waits for its slot
-while older rounds close and tags are passed over, one a cycle, and its
-slot's deadline can then run late by one cycle for each cycle of waiting
-beyond three. Such a word only comes from a board that has lost step, and
+word yet has no deadline. A deadline of 0 acts as 1. A slot is due once it
+is complete, its deadline has passed, or, from the next cycle, a word
+further on has closed it. The deadline passes exactly ``deadline`` cycles
+after the slot's first word. A word for a slot is late once that slot and
+every slot before it are due, even while they wait their turn to close. A
+word more than five rounds ahead waits for its slot while older rounds
+close and tags are passed over, one a cycle, and its slot's deadline then
+runs late by exactly one cycle for each cycle of waiting beyond three. A
+word that waited in the second input register counts its slot's deadline
+from the cycle it reached the first. Such a word only comes from a board that has lost step, and
 the late deadline never closes a round early. With one board a round ahead and another a round
 behind, the oldest slot stays open for two round periods (1,600 cycles), so
 the default deadline is 2,000 cycles. A later slot that is
@@ -377,8 +382,9 @@ Detector path
 ~~~~~~~~~~~~~
 
 The previous round's raw word is held in a 128-bit register and never read
-back from the SRAM. After a core reset it holds the reference word, whose
-stabilizer bits are all 0, so the first round's detectors are its raw bits.
+back from the SRAM. After a core reset it holds the reference word, which
+is all 0 (its tag bits too), so the first round's detectors are its raw
+bits.
 
 .. list-table::
    :header-rows: 1
