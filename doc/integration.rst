@@ -283,7 +283,7 @@ each domain. Each tile receives registered copies (``spine_rst`` on
 ``clk``, ``ring_rst`` on ``clk_ring``). While the core is in reset, and
 until it holds a configuration, stream words are discarded, and
 ``corr_valid`` is 0 from the second rising edge of ``clk`` after ``rst_n``
-falls. The ring shifts and acts on its strobes from the third rising edge
+falls. The ring shifts and acts on its strobes from the fourth rising edge
 of ``clk_ring`` after ``rst_ring_n`` rises. :doc:`interface` gives the
 full rules.
 

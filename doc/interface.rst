@@ -442,7 +442,7 @@ Top segment (363 bits)
 Read-only fields show the status at capture. An update leaves them alone.
 A core reset returns every read-only field of the top segment to its reset
 value, ``read_count`` included. The ring acts on its strobes and shifts from
-the third rising edge of ``clk_ring`` after ``rst_ring_n`` rises.
+the fourth rising edge of ``clk_ring`` after ``rst_ring_n`` rises.
 Configuration fields show the ring domain's values.
 
 Tile segment (12 bits)
