@@ -441,8 +441,11 @@ Top segment (363 bits)
 
 Read-only fields show the status at capture. An update leaves them alone.
 A core reset returns every read-only field of the top segment to its reset
-value, ``read_count`` included. The ring acts on its strobes and shifts from
-the fourth rising edge of ``clk_ring`` after ``rst_ring_n`` rises.
+value, ``read_count`` included, and a capture 12 ``clk_ring`` cycles after
+``rst_n`` falls shows them. ``core_ready`` stays 0 after the core reset
+until the core holds a configuration sent by a ring out of reset. The ring
+acts on its strobes and shifts from the fourth rising edge of ``clk_ring``
+after ``rst_ring_n`` rises.
 Configuration fields show the ring domain's values.
 
 Tile segment (12 bits)
@@ -474,14 +477,16 @@ started while another is in flight is sent when that one ends, with the
 configuration as it then stands. The core performs the ``read_go`` and
 ``clear_status`` actions only for a transfer that an update started with
 the bit set. The transfers after a core reset and after a ring reset carry
-the settings alone.
+the settings alone. An update made while the core is in reset starts no
+action, and its settings reach the core with the transfer after the reset.
 
 ``deadline`` applies to round slots opened after the transfer ends. A
 ``clear_status`` action clears the sticky flags and ``round_cycles_max`` in
 the core. A flag set in the same cycle as the clear stays set.
 
-The core sends a status snapshot to the ring domain continuously. A
-captured status is at most 12 ``clk_ring`` cycles old, so a value that has
+The core sends a status snapshot to the ring domain continuously, also
+while the core is in reset, for the top segment and for each tile segment.
+A captured status is at most 12 ``clk_ring`` cycles old, so a value that has
 been stable for 120 ns is read exactly.
 
 A ring read uses the chosen SRAM in the first cycle in which the core does

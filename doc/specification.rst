@@ -442,10 +442,31 @@ Configuration ring
 
 The ring is a serial register chain on ``clk_ring``, through the top's
 segment and then the eight tiles. The top segment holds the configuration,
-the SRAM read port for the ring, and the status. Configuration crosses into
-``clk`` by a request and acknowledge handshake, with a two-flop
-synchronizer on each control signal, and status crosses back the same way.
-The register map is in :doc:`interface`.
+the SRAM read port for the ring, and the status. The register map is in
+:doc:`interface`.
+
+Configuration crosses into ``clk`` by a four-phase handshake. The ring
+loads the transfer register and raises its request in the same edge. The
+core takes the register in the first cycle in which it sees the request
+high, and its acknowledge is a copy of the synchronized request. The ring
+lowers the request when the acknowledge arrives, and starts the next
+transfer only when both are low again. Status crosses back by a toggle
+handshake that runs all the time: the core loads a snapshot whenever the
+ring has acknowledged the last one and toggles its request, and the ring
+takes the snapshot when it sees the request change. The top segment and
+every tile segment have their own status handshake. Each control signal
+passes a two-flop synchronizer (``ufd_sync``).
+
+Both handshakes stay in step through either reset, and the data they carry
+stays unchanged while the other side may sample it. A ring reset lowers the
+configuration request and holds the status acknowledges at 0. It leaves the
+transfer register alone, so a transfer whose request rose before the reset
+is taken whole. A core reset touches neither handshake. The core's
+acknowledge goes on copying the request, so a transfer that arrives during
+a core reset is answered and not taken, and the status snapshots go on and
+carry the reset values. The core performs an action only for a transfer
+taken while ``core_ready`` is 1, and the ring attaches the actions only to
+a transfer for an update made while it sees ``core_ready`` at 1.
 
 Clocks, resets and modes
 ------------------------
@@ -480,13 +501,29 @@ assembler, the previous raw word, the frame, the accumulator and the
 correction stream. ``corr_valid`` is 0 and every stream word is discarded
 while the core is in reset. On leaving reset the core asks the ring domain
 for its configuration, takes it with one handshake, and discards stream
-words until it has it. The ring keeps the programmed values throughout.
+words until it has it. The ring keeps the programmed values throughout. An
+update made while the core is in reset changes the settings that the core
+takes and starts no action. A core that leaves reset while the ring is in
+reset waits for the ring's release and then takes the default
+configuration.
+
+With the ring out of reset, ``core_ready`` rises at most 10 ``clk_ring``
+cycles after ``rst_n`` rises. The core leaves reset 3 ``clk`` cycles after
+``rst_n`` rises, through its reset synchronizer and register. In the worst
+case the core has answered a request in its last reset cycle, and that
+handshake must end first. The ring lowers the request within 3 ``clk_ring``
+cycles of the acknowledge, and raises it for the configuration 3 cycles
+later, once the acknowledge is low again. The core takes it 3 ``clk``
+cycles after that. This comes to 68 ns, or 7 ``clk_ring`` cycles. A
+synchronizer whose first stage resolves late adds a cycle of its clock, at
+most 2 ``clk_ring`` and 3 ``clk`` cycles in all (91 ns).
 
 A ring reset alone restores the default configuration and clears the ring
 shift registers. ``ring_sdo`` is 0 and no capture, update or shift takes
 effect while the ring is in reset. On leaving reset the ring domain sends
 the default configuration to the core with one handshake, and the core uses
-it from then on. Decoding goes on through a ring reset.
+it from then on. Until then the core keeps the configuration it holds, and
+decoding goes on through a ring reset.
 
 Clock gates
 ~~~~~~~~~~~

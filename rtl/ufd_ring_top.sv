@@ -85,15 +85,16 @@ module ufd_ring_top (
   end
 
   // CONFIGURATION TRANSFER
-  // A transfer is in flight while the request toggle and the synchronized acknowledge differ. A core
-  // without a configuration gets one unasked, and only updates carry the actions.
+  // Four-phase handshake: the ring raises the request with the transfer register loaded, lowers it once
+  // the synchronized acknowledge is high, and starts again only when both are low. A core without a
+  // configuration gets one unasked, and only updates made while the core is ready carry the actions.
   logic config_request;
   logic config_ack;
   logic config_ack_ring;
   logic core_ready_ring;
   logic [CONFIG-1:0] transfer;
-  logic pending_update;
   logic pending_settings;
+  logic pending_action;
   logic transfer_start;
 
   ufd_sync u_config_ack_sync (
@@ -105,34 +106,42 @@ module ufd_ring_top (
 
   ufd_sync u_core_ready_sync (
     .clk(clk_ring),
-    .rst(ring_rst),
+    .rst(1'b0),
     .data_in(core_ready),
     .data_out(core_ready_ring)
   );
 
-  assign transfer_start = (config_ack_ring == config_request)
-                        & (pending_update | pending_settings | ~core_ready_ring);
+  // The start depends on registers alone, because ring_rst asserts asynchronously. The transfer
+  // register loads only while the request is low, at least one clk_ring cycle after its last rise, by
+  // which time the core has taken it.
+  assign transfer_start = ~config_request & ~config_ack_ring & (pending_settings | ~core_ready_ring);
 
-  // A ring reset leaves the request equal to the acknowledge, so the core sees no request until the
-  // handshake after release, which brings the defaults.
+  always_ff @(posedge clk_ring) begin
+    if (transfer_start) begin
+      transfer <= {config_ring[CLEAR_STATUS:READ_GO] & {2{pending_action}}, config_ring[READ_GO-1:0]};
+    end
+  end
+
+  // A ring reset lowers the request and leaves the default to be sent after release.
   always_ff @(posedge clk_ring) begin
     if (ring_rst) begin
-      config_request <= config_ack_ring;
-      transfer <= CONFIG_DEFAULT;
-      pending_update <= 1'b0;
+      config_request <= 1'b0;
       pending_settings <= 1'b1;
+      pending_action <= 1'b0;
     end else begin
       if (transfer_start) begin
-        config_request <= ~config_request;
-        transfer <= {config_ring[CLEAR_STATUS:READ_GO] & {2{pending_update}}, config_ring[READ_GO-1:0]};
+        config_request <= 1'b1;
+      end else if (config_ack_ring) begin
+        config_request <= 1'b0;
       end
-      pending_update <= take_update | (pending_update & ~transfer_start);
-      pending_settings <= pending_settings & ~transfer_start;
+      pending_settings <= take_update | (pending_settings & ~transfer_start);
+      pending_action <= core_ready_ring & (take_update | (pending_action & ~transfer_start));
     end
   end
 
   // CORE CONFIGURATION
-  // The first transfer after a core reset brings the settings alone.
+  // The acknowledge copies the synchronized request in both states of the core reset, so a request
+  // that rises during the reset is answered and not taken. The first take after a reset does no action.
   logic config_request_core;
   logic config_take;
   logic read_select;
@@ -141,14 +150,15 @@ module ufd_ring_top (
 
   ufd_sync u_config_request_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .data_in(config_request),
     .data_out(config_request_core)
   );
 
-  assign config_take = config_request_core != config_ack;
+  assign config_take = ~rst & config_request_core & ~config_ack;
 
   always_ff @(posedge clk) begin
+    config_ack <= config_request_core;
     if (config_take) begin
       deadline <= transfer[11:0];
       read_select <= transfer[READ_SELECT];
@@ -160,14 +170,12 @@ module ufd_ring_top (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      config_ack <= 1'b0;
       core_ready <= 1'b0;
       clear_status <= 1'b0;
       read_pending <= 1'b0;
     end else begin
       clear_status <= config_take & core_ready & transfer[CLEAR_STATUS];
       if (config_take) begin
-        config_ack <= config_request_core;
         core_ready <= 1'b1;
       end
       if (config_take && core_ready && transfer[READ_GO]) begin
@@ -229,10 +237,8 @@ module ufd_ring_top (
   end
 
   // STATUS SNAPSHOT
-  // The snapshot loads whenever the ring has taken the last one, and in every cycle of a core reset,
-  // when its fields hold their reset values. The request follows the acknowledge without a reset, so
-  // the transfer also runs through both resets. A copy taken as a core reset starts can mix old and
-  // reset values, and the next transfer, a few ring cycles later, replaces it.
+  // The snapshot loads only when the ring has taken the last one. The request follows the acknowledge
+  // without a reset, so the transfer runs on through a core reset and carries the reset values.
   logic [STATUS-1:0] status_core;
   logic [STATUS-1:0] snapshot;
   logic status_request;
@@ -251,7 +257,7 @@ module ufd_ring_top (
     .data_out(status_ack_core)
   );
 
-  assign snapshot_load = rst | (status_ack_core == status_request);
+  assign snapshot_load = status_ack_core == status_request;
 
   always_ff @(posedge clk) begin
     status_request <= ~status_ack_core;
@@ -269,6 +275,8 @@ module ufd_ring_top (
   end
 
   // RING STATUS
+  // A ring reset holds the acknowledge at 0. The core answers that with one more snapshot and then
+  // holds it until the ring acknowledges again.
   logic status_request_ring;
   logic status_take;
   logic status_clk;

@@ -98,7 +98,6 @@ module ufd_tile
   ufd_tile_ring u_ring (
     .clk(clk),
     .clk_ring(clk_ring),
-    .spine_rst(spine_rst),
     .ring_rst(ring_rst),
     .scan_en(scan_en),
     .status_volume(spine_volume),

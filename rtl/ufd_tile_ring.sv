@@ -4,7 +4,6 @@ module ufd_tile_ring
 (
   input  logic clk,
   input  logic clk_ring,
-  input  logic spine_rst,
   input  logic ring_rst,
   input  logic scan_en,
   input  logic [VOLUME_WIDTH-1:0] status_volume,
@@ -17,45 +16,49 @@ module ufd_tile_ring
 );
 
   // CORE SIDE
-  // A new snapshot is taken only when the ring side has acknowledged the last one, so it is stable while crossing.
+  // A new snapshot is taken only when the ring side has acknowledged the last one, so it is stable while
+  // crossing. Neither reset touches this side, so the transfer runs on through a core reset and carries
+  // the tile's reset values.
   logic [TILE_RING_WIDTH-1:0] snapshot;
   logic request;
   logic acknowledge;
   logic acknowledge_synced;
+  logic snapshot_load;
 
   logic clk_snapshot;
 
+  assign snapshot_load = acknowledge_synced == request;
+
   ufd_clock_gate u_snapshot_gate (
     .clk(clk),
-    .enable(spine_rst | (acknowledge_synced == request)),
+    .enable(snapshot_load),
     .test_enable(scan_en),
     .gated_clk(clk_snapshot)
   );
 
   always_ff @(posedge clk_snapshot) begin
-    if (spine_rst) begin
-      snapshot <= '0;
-      request <= 1'b0;
-    end else begin
-      snapshot <= {status_active, status_overflow, status_volume};
-      request <= ~request;
-    end
+    snapshot <= {status_active, status_overflow, status_volume};
+  end
+
+  always_ff @(posedge clk) begin
+    request <= ~acknowledge_synced;
   end
 
   ufd_sync u_acknowledge_sync (
     .clk(clk),
-    .rst(spine_rst),
+    .rst(1'b0),
     .data_in(acknowledge),
     .data_out(acknowledge_synced)
   );
 
   // RING SIDE
+  // A ring reset holds the acknowledge at 0, which the core side answers with one more snapshot.
   logic request_synced;
   logic [TILE_RING_WIDTH-1:0] status;
 
   ufd_sync u_request_sync (
     .clk(clk_ring),
-    .rst(ring_rst),
+    .rst(1'b0),
     .data_in(request),
     .data_out(request_synced)
   );

@@ -84,12 +84,12 @@ driver = "BUFx4_ASAP7_75t_R"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request*", "u_ring.acknowledge*"]
-reason = "handshake toggles, each held until the other side answers"
+reason = "handshake toggles, each held until the other side answers through both resets: the request follows the synchronized acknowledge with no reset, and a ring reset only holds the acknowledge at 0, which the core side answers with one more toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.snapshot*"]
-reason = "the snapshot is loaded only after the last request is acknowledged, and the ring side takes it once the synchronized request has changed"
+reason = "the snapshot is loaded only in the edge that toggles the request, when the synchronized acknowledge equals the request, also in a core reset, which touches neither; the ring side takes it out of ring reset only while its synchronized request differs from its acknowledge, and its reset only holds the acknowledge at 0"
 
 # SCAN
 [[inserted]]

@@ -81,17 +81,17 @@ reason = "asserted asynchronously and released through the ring's reset synchron
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.config_request", "u_ring.config_ack", "u_ring.status_request", "u_ring.status_ack", "u_ring.core_ready"]
-reason = "handshake toggles and the ready flag, each held until the other side answers"
+reason = "each held until the other side answers, through both resets: the configuration request and acknowledge are four-phase levels, which a ring reset only lowers and a core reset does not touch, the acknowledge copying the synchronized request also then; the status request follows the synchronized acknowledge with no reset, and a ring reset holds the status acknowledge at 0, which the core answers with one more toggle; core_ready falls in a core reset and rises only with a taken transfer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.transfer"]
-reason = "the ring holds the transfer register from its request toggle until the acknowledge returns, and the core takes it only while the synchronized request differs from its acknowledge"
+reason = "the ring loads the transfer register only in an edge before which its request and the synchronized acknowledge are both low, so two clk_ring edges or more after the request last rose, and raises the request in that edge unless the ring reset holds it low; a request stays high for a clk_ring cycle or more, and the core takes the register only in the first cycle in which its synchronized request is high, out of core reset, a few clk cycles after the rise"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.snapshot"]
-reason = "the core loads the snapshot only after the last status request is acknowledged, and the ring takes it once the synchronized request has changed"
+reason = "the core loads the snapshot only in the edge that toggles its request, when the synchronized acknowledge equals the request, also in a core reset, which touches neither; the ring takes it only while its synchronized request differs from its acknowledge, and its reset only holds the acknowledge at 0, so the core loads the next snapshot only after the ring has taken or given up the last one"
 
 # SCAN
 [[inserted]]
