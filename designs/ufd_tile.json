@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=deadline"
+      "+test=deadline",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

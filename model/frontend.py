@@ -28,6 +28,14 @@ def word_tag(word):
     return (word >> 20) & 0xFF
 
 
+def first_tag(tags):
+    """Base tag from the first words: the oldest modulo 256, else the lowest stream's."""
+    for tag in tags:
+        if all((other - tag) % TAGS < TAGS // 2 for other in tags):
+            return tag
+    return tags[0]
+
+
 def unpack_round(words):
     """Raw X and Z stabilizer bits (40 bits each) of four stream words."""
     x_raw40 = 0
@@ -119,7 +127,7 @@ class RoundAssembler:
         if not words:
             return
         if self.oldest is None:
-            self.oldest = word_tag(words[0][1])
+            self.oldest = first_tag([word_tag(word) for _, word in words])
 
         ahead = []
         for stream, word in words:
@@ -131,22 +139,23 @@ class RoundAssembler:
             else:
                 ahead.append((stream, word))
 
-        # Words taken together: every fill happens before the forced closes
+        # Words taken together: every fill happens before the forced closes. The slots below the
+        # furthest word's place close as rounds, at most the three as they stand, and the tags beyond
+        # them are passed over without a round.
         if ahead:
             furthest = max((word_tag(word) - self.oldest) % TAGS for _, word in ahead)
             target = (self.oldest + furthest) % TAGS
-            closes = 0
+            for _ in range(min(SLOTS, furthest - SLOTS + 1)):
+                self._close(cycle + 1, True)
             while (target - self.oldest) % TAGS >= SLOTS:
-                if closes < SLOTS:
-                    self._close(cycle + 1, True)
-                    self._settle(cycle + 1)
-                else:
-                    # Tags beyond the three slots are passed over without a round
-                    self.slots = self.slots[1:] + [None]
-                    self.oldest = (self.oldest + 1) % TAGS
-                closes += 1
+                self.slots = self.slots[1:] + [None]
+                self.oldest = (self.oldest + 1) % TAGS
             for stream, word in ahead:
-                self._fill((word_tag(word) - self.oldest) % TAGS, stream, word, cycle)
+                offset = (word_tag(word) - self.oldest) % TAGS
+                if offset >= TAGS // 2:
+                    self.flags["late_word"] = True
+                else:
+                    self._fill(offset, stream, word, cycle)
         self._settle(cycle + 1)
 
     def run(self, arrivals, until=None):
