@@ -372,7 +372,8 @@ Top segment (363 bits)
      - ``read_go``
      - RW
      - 0
-     - an update that writes 1 starts one read
+     - an update that writes 1 starts one read, shared with the updates
+       that join its transfer
    * - ``[22]``
      - ``clear_status``
      - RW
@@ -474,7 +475,9 @@ Configuration and status transfer
 
 An update starts a transfer of the configuration into the core. A transfer
 started while another is in flight is sent when that one ends, with the
-configuration as it then stands. The core performs the ``read_go`` and
+configuration as it then stands. Updates made while a transfer waits join
+it, and between them start at most one read and one clear. The core
+performs the ``read_go`` and
 ``clear_status`` actions only for a transfer that an update started with
 the bit set. The transfers after a core reset and after a ring reset carry
 the settings alone. An update made while the core is in reset starts no
@@ -487,7 +490,10 @@ the core. A flag set in the same cycle as the clear stays set.
 The core sends a status snapshot to the ring domain continuously, also
 while the core is in reset, for the top segment and for each tile segment.
 A captured status is at most 12 ``clk_ring`` cycles old, so a value that has
-been stable for 120 ns is read exactly.
+been stable for 120 ns is read exactly. The fields of one capture are not
+taken together. A capture soon after a drop can show that drop's
+``drop_count``, ``volume`` or frame beside those of the drop before, and
+the tile segments beside either.
 
 A ring read uses the chosen SRAM in the first cycle in which the core does
 not write it. The SRAMs are written at fixed points (a history row when a

@@ -490,6 +490,10 @@ Clocks, resets and modes
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and
 both clocks run at 100 MHz.
 
+``clk_ring`` may stop between ring transactions once ``core_ready`` is 1.
+Decoding goes on, and an update reaches the core only while ``clk_ring``
+runs.
+
 ``rst_n`` resets the core domain and ``rst_ring_n`` the ring domain. Each
 is asserted asynchronously and released through ``ufd_reset_sync`` in its
 own domain. Every other flip-flop has a synchronous reset, because ASAP7
