@@ -108,3 +108,13 @@ At commit 1918b79, which holds the release's records on top of 98323cb,
 eco-agree``. Every part passed (``unit: PASS`` with 28 passed,
 ``check-probes: 11 passed, 0 failed``, the tile's equivalence proof exit 0,
 both early sign-off runs PARTIAL with nothing failed), in 13.1 minutes.
+
+Run on the reset and round assembler repair
+-------------------------------------------
+
+At commit 0969bfa ``.ci/run`` ran in a fresh clone with an empty ``HOME``,
+beside the own checks of the repair's sign-off (``reset_repair.rst``).
+Every part passed (``unit: PASS``, ``check-probes: 12 passed, 0 failed``,
+the tile's equivalence proof exit 0, the top's bench, coverage and mutants
+PASS, both early sign-off runs PARTIAL with nothing failed), in 15.8
+minutes.

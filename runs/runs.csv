@@ -55,3 +55,5 @@ metal_trial_tile_1.3,eac9ba2,tile,metal-only change on two spare cells of the re
 tile_aims_attempt2,eac9ba2+spare clocks+vt timing,tile,GDS from the release's placement with the spare flops on gated leaves; sign-off stopped after its power group (0.601 mW; 312 ECO hold buffers),+4.0 ps,0 ps,+7.5 ps,0,-,-
 tile_aims_attempt3,24a137d,tile,GDS from the floorplan and whole sign-off without --record (29 passed; record fails on the 1.2 figures; 0.615 mW; 30276 placed cells),+11.6 ps,0 ps,+6.0 ps,0,0,3917.5 um2
 tile_aims_attempt3_top,24a137d,top,final DEF on attempt 3's tile views; sign-off timing power routing equiv structure placement only (13 passed; 603 ECO hold buffers),+23.1 ps,0 ps,+13.4 ps,0,-,2013.6 um2
+reset_repair_tile,0969bfa,tile,GDS from an empty build folder (layout at 194a879) and whole sign-off with --record (SIGNOFF PASS 29; 0.707 mW; 30452 placed cells),+12.1 ps,0 ps,+7.3 ps,0,0,3926.0 um2
+reset_repair_top,0969bfa,top,GDS on the repaired tile's views and whole sign-off with --record (SIGNOFF PASS 30; every own check passed; flat setup +0.0 ps; 446 ECO hold buffers),+24.4 ps,0 ps,+10.6 ps,0,0,2091.1 um2
