@@ -490,8 +490,10 @@ the core. A flag set in the same cycle as the clear stays set.
 The core sends a status snapshot to the ring domain continuously, also
 while the core is in reset, for the top segment and for each tile segment.
 A captured status is at most 12 ``clk_ring`` cycles old, so a value that has
-been stable for 120 ns is read exactly. The fields of one capture are not
-taken together. A capture soon after a drop can show that drop's
+been stable for 120 ns is read exactly. A capture before the eighth rising
+edge of ``clk_ring`` after ``rst_ring_n`` rises can show the status from
+before the ring reset, or 0 in a tile segment. The fields of one capture
+are not taken together. A capture soon after a drop can show that drop's
 ``drop_count``, ``volume`` or frame beside those of the drop before, and
 the tile segments beside either.
 

@@ -355,7 +355,10 @@ Where several words ahead arrive in one cycle, the furthest starts the
 advance. A word that arrives during an advance for a tag below ``t - 2``
 lies below the ``T`` that the word ahead sets, so it is late. A word for a
 later tag waits until the advance ends and is then placed, or starts an
-advance of its own.
+advance of its own. An advance that closes one or two slots ends in the
+cycle of its last close, and one that closes all three in the cycle after
+its last close or passed tag. The word ahead fills its slot in the cycle in
+which the advance ends.
 
 Rounds close in tag order. The oldest slot closes when all four words are
 in, or when its deadline (``deadline`` cycles after the slot's first word,
@@ -578,8 +581,8 @@ chains shift through it.
      - ``spine_flips`` and ``spine_volume``
      - ``spine_rst`` or a DROP
    * - snapshot
-     - the ring status snapshot and its request
-     - ``spine_rst`` or the last request acknowledged
+     - the ring status snapshot
+     - the last request acknowledged
 
 Between valid words the detector register keeps the last one, and only a
 push reads it. After a scan shift the gated registers keep the shifted
