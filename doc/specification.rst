@@ -321,10 +321,11 @@ of X strip ``b`` and Z strip ``b`` and an 8-bit round tag.
 
 Each stream has two input registers in a row. A word normally passes
 through the first straight into the assembler. While that word waits (one
-cycle for the base tag after a core reset, or for its slot during an
-advance, up to 125 cycles for one advance), a word that comes on the same
-stream is kept in the second register and follows it. A third word that
-comes while both registers hold a word is lost.
+cycle for the base tag after a core reset, or for its slot, at most seven
+cycles: the rest of an advance that another word started, then one of its
+own), a word that comes on the same stream is kept in the second register
+and follows it. A third word that comes while both registers hold a word
+is lost, which two words in any 128 cycles never bring about.
 
 Round assembler
 ~~~~~~~~~~~~~~~
@@ -340,8 +341,8 @@ lagging). A word with tag ``t``:
   rounds, in order, until ``t`` fits, and then fills. Each round closed this
   way with a word missing is *forced closed*. At most three rounds close so,
   those of the three slots as they stand when the word arrives, one a cycle.
-  The tags between them and ``t - 2`` are then passed over with no round,
-  one a cycle.
+  The tags between them and ``t - 2`` are then passed over together, with
+  no round, in the next cycle.
 - ``t`` in ``T-128 .. T-1``: a late word, which is discarded and sets the
   sticky ``late_word`` flag.
 
@@ -357,8 +358,8 @@ lies below the ``T`` that the word ahead sets, so it is late. A word for a
 later tag waits until the advance ends and is then placed, or starts an
 advance of its own. An advance that closes one or two slots ends in the
 cycle of its last close, and one that closes all three in the cycle after
-its last close or passed tag. The word ahead fills its slot in the cycle in
-which the advance ends.
+its last close or after the cycle that passes tags over. The word ahead
+fills its slot in the cycle in which the advance ends.
 
 Rounds close in tag order. The oldest slot closes when all four words are
 in, or when its deadline (``deadline`` cycles after the slot's first word,
@@ -368,8 +369,8 @@ is complete, its deadline has passed, or, from the next cycle, a word
 further on has closed it. The deadline passes exactly ``deadline`` cycles
 after the slot's first word. A word for a slot is late once that slot and
 every slot before it are due, even while they wait their turn to close. A
-word more than five rounds ahead waits for its slot while older rounds
-close and tags are passed over, one a cycle, and its slot's deadline then
+word more than five rounds ahead waits four cycles for its slot while
+older rounds close and tags are passed over, and its slot's deadline then
 runs late by exactly one cycle for each cycle of waiting beyond three. A
 word that waited in the second input register counts its slot's deadline
 from the cycle it reached the first. Such a word only comes from a board that has lost step, and

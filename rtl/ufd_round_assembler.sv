@@ -13,7 +13,9 @@ module ufd_round_assembler (
   output logic [3:0] hold,
   output logic base_valid,
   output logic [7:0] base_tag,
-  output logic advance,
+  output logic advance,                                        // the base tag steps up by one at this edge
+  output logic pass_over,                                      // the base tag takes pass_tag at this edge
+  output logic [7:0] pass_tag,
   output logic det_valid,                                      // round closed in the previous cycle
   output logic [3:0][19:0] det,
   output logic [7:0] det_tag,
@@ -106,8 +108,8 @@ module ufd_round_assembler (
 
   assign valid = word_valid & {4{base_valid}};
 
-  // While an advance passes tags over, every word below its target is late and the others wait until
-  // the base tag reaches it.
+  // While an advance closes all three slots and passes tags over, every word below its target is late
+  // and the others wait until the base tag reaches it.
   assign passing_now = passing & (|doomed | (base_tag != target));
 
   for (genvar b = 0; b < 4; b++) begin : g_offset
@@ -140,8 +142,8 @@ module ufd_round_assembler (
   // CLOSE DECISION
   // A word three or more rounds beyond the open slots starts an advance. It closes the head at once and
   // marks every slot before the furthest word's new place, and the marked slots close one a cycle. Any
-  // tags left below the target are then passed over, one a cycle. A word further ahead waits until the
-  // advance ends, so an advance closes at most the three slots.
+  // tags left below the target are then passed over together in the next cycle. A word further ahead
+  // waits until the advance ends, so an advance closes at most the three slots.
   logic complete;
   logic expiring;
   logic in_advance;
@@ -157,7 +159,9 @@ module ufd_round_assembler (
   assign skip = passing_now & ~|doomed;
   assign force_close = start;
   assign close = complete | expiring | head_doomed | force_close;
-  assign advance = close | skip;
+  assign advance = close;
+  assign pass_over = skip;
+  assign pass_tag = target;
 
   logic [2:0] doom_order;
   logic [2:0] doom_slot;
@@ -370,7 +374,9 @@ module ufd_round_assembler (
   always_ff @(posedge clk) begin
     if (first_valid) begin
       base_tag <= first_tag;
-    end else if (advance) begin
+    end else if (skip) begin
+      base_tag <= target;
+    end else if (close) begin
       base_tag <= base_tag + 8'd1;
     end
   end

@@ -9,7 +9,9 @@ module ufd_stream_in (
   input  logic [3:0] hold,                                     // word waits for its slot
   input  logic base_valid,
   input  logic [7:0] base_tag,
-  input  logic advance,                                        // the base tag steps up at this edge
+  input  logic advance,                                        // the base tag steps up by one at this edge
+  input  logic pass_over,                                      // the base tag takes pass_tag at this edge
+  input  logic [7:0] pass_tag,
   output logic [3:0] word_valid,
   output logic [3:0][27:0] word,
   output logic [3:0][7:0] word_offset,                         // tag minus the base tag
@@ -117,23 +119,31 @@ module ufd_stream_in (
     logic [7:0] offset_same;
     logic [7:0] offset_stepped;
     logic [7:0] offset_first;
+    logic [7:0] offset_passed;
     logic [7:0] held_first;
+    logic [7:0] held_passed;
 
     assign next_tag = queue_valid ? queue_word[27:20] : port_tag[b];
     assign offset_same = next_tag - base_tag;
     assign offset_stepped = next_tag - base_tag - 8'd1;
     assign offset_first = next_tag - first_tag;
+    assign offset_passed = next_tag - pass_tag;
     assign held_first = held_tag[b] - first_tag;
+    assign held_passed = held_tag[b] - pass_tag;
 
     always_ff @(posedge clk) begin
       if (load) begin
         if (!base_valid) begin
           offset_held <= offset_first;
+        end else if (pass_over) begin
+          offset_held <= offset_passed;
         end else begin
           offset_held <= advance ? offset_stepped : offset_same;
         end
       end else if (first_valid) begin
         offset_held <= held_first;
+      end else if (pass_over) begin
+        offset_held <= held_passed;
       end else begin
         offset_held <= offset_held - {7'd0, advance};
       end

@@ -66,6 +66,8 @@ module ufd_top
   logic base_valid;
   logic [7:0] base_tag;
   logic advance;
+  logic pass_over;
+  logic [7:0] pass_tag;
 
   ufd_stream_in u_stream_in (
     .clk(clk),
@@ -78,6 +80,8 @@ module ufd_top
     .base_valid(base_valid),
     .base_tag(base_tag),
     .advance(advance),
+    .pass_over(pass_over),
+    .pass_tag(pass_tag),
     .word_valid(word_valid),
     .word(word),
     .word_offset(word_offset),
@@ -110,6 +114,8 @@ module ufd_top
     .base_valid(base_valid),
     .base_tag(base_tag),
     .advance(advance),
+    .pass_over(pass_over),
+    .pass_tag(pass_tag),
     .det_valid(det_valid),
     .det(det),
     .det_tag(det_tag),

@@ -16,6 +16,8 @@ module tb_round_assembler;
   logic base_valid;
   logic [7:0] base_tag;
   logic advance;
+  logic pass_over;
+  logic [7:0] pass_tag;
   logic [11:0] deadline;
   logic det_valid;
   logic [3:0][19:0] det;
@@ -36,6 +38,8 @@ module tb_round_assembler;
     .base_valid(base_valid),
     .base_tag(base_tag),
     .advance(advance),
+    .pass_over(pass_over),
+    .pass_tag(pass_tag),
     .word_valid(word_valid),
     .word(word),
     .word_offset(word_offset),
@@ -58,6 +62,8 @@ module tb_round_assembler;
     .base_valid(base_valid),
     .base_tag(base_tag),
     .advance(advance),
+    .pass_over(pass_over),
+    .pass_tag(pass_tag),
     .det_valid(det_valid),
     .det(det),
     .det_tag(det_tag),
