@@ -73,7 +73,6 @@ module ufd_stream_in (
     logic [27:0] queue_word;
     logic [27:0] word_held;
     logic [7:0] offset_held;
-    logic [7:0] next_tag;
     logic word_clk;
     logic queue_clk;
 
@@ -115,31 +114,56 @@ module ufd_stream_in (
       end
     end
 
-    // Every difference is formed before the choice, which keeps the late choices off the subtractions
-    logic [7:0] offset_same;
-    logic [7:0] offset_stepped;
-    logic [7:0] offset_first;
-    logic [7:0] offset_passed;
+    // Every difference is formed before the choice, which keeps the late choices off the subtractions.
+    // The port's and the second register's differences are formed apart, so the port's path to the
+    // offset register passes no choice between the two.
+    logic [7:0] queue_tag;
+    logic [7:0] port_same;
+    logic [7:0] port_stepped;
+    logic [7:0] port_first;
+    logic [7:0] port_passed;
+    logic [7:0] queue_same;
+    logic [7:0] queue_stepped;
+    logic [7:0] queue_first;
+    logic [7:0] queue_passed;
+    logic [7:0] port_offset;
+    logic [7:0] queue_offset;
     logic [7:0] held_first;
     logic [7:0] held_passed;
 
-    assign next_tag = queue_valid ? queue_word[27:20] : port_tag[b];
-    assign offset_same = next_tag - base_tag;
-    assign offset_stepped = next_tag - base_tag - 8'd1;
-    assign offset_first = next_tag - first_tag;
-    assign offset_passed = next_tag - pass_tag;
+    assign queue_tag = queue_word[27:20];
+    assign port_same = port_tag[b] - base_tag;
+    assign port_stepped = port_tag[b] - base_tag - 8'd1;
+    assign port_first = port_tag[b] - first_tag;
+    assign port_passed = port_tag[b] - pass_tag;
+    assign queue_same = queue_tag - base_tag;
+    assign queue_stepped = queue_tag - base_tag - 8'd1;
+    assign queue_first = queue_tag - first_tag;
+    assign queue_passed = queue_tag - pass_tag;
     assign held_first = held_tag[b] - first_tag;
     assign held_passed = held_tag[b] - pass_tag;
 
+    always_comb begin
+      if (!base_valid) begin
+        port_offset = port_first;
+        queue_offset = queue_first;
+      end else if (pass_over) begin
+        port_offset = port_passed;
+        queue_offset = queue_passed;
+      end else if (advance) begin
+        port_offset = port_stepped;
+        queue_offset = queue_stepped;
+      end else begin
+        port_offset = port_same;
+        queue_offset = queue_same;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      if (load) begin
-        if (!base_valid) begin
-          offset_held <= offset_first;
-        end else if (pass_over) begin
-          offset_held <= offset_passed;
-        end else begin
-          offset_held <= advance ? offset_stepped : offset_same;
-        end
+      if (load && queue_valid) begin
+        offset_held <= queue_offset;
+      end else if (load) begin
+        offset_held <= port_offset;
       end else if (first_valid) begin
         offset_held <= held_first;
       end else if (pass_over) begin
