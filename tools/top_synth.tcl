@@ -30,6 +30,13 @@ read_rtl -top $::env(DESIGN_NAME) -blackbox ufd_tile {*}$::env(VERILOG_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_clock_latency 0 [all_clocks]
 
+# STREAM PORTS
+# The layout clocks the stream input registers ahead of the mean clock
+# arrival that the ports' 560 ps budget counts from, and may put hold buffers
+# before them, so the paths from the stream ports to the offset registers are
+# built here for 100 ps less. The sign-off and the layout time the SDC's 560 ps.
+set_input_delay -clock clk -max 660 [get_ports {syn*_valid syn*_data[*]}]
+
 # BUILD
 synthesize -stages $::env(SYNTH_STAGES)
 
