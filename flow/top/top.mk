@@ -29,6 +29,7 @@ BAND_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(PROJECT_HOME)/flow/band/config.mk WORK_
   -o $(BAND_RESULTS)/1_2_yosys.v -o $(BAND_RESULTS)/1_2_yosys.sdc
 
 include $(PROJECT_HOME)/tools/top.mk
+include $(TOP_FLOW_HOME)/vt_margin.mk
 
 .PHONY: top-synth top-floorplan top-place top-def top-timing top-ir top-picture top-cts top-grt \
   top-route top-final top-early top-signoff top-picture-routed top-spares
@@ -77,8 +78,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # THRESHOLD VOLTAGE
-$(TOP_RESULTS)/5_4_vt.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(VT_SCRIPTS) $(PROJECT_HOME)/constraints/ufd_top.sdc \
-    $(TOP_CONFIG) $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/ufd_tile_$(corner).lib)
+$(TOP_RESULTS)/5_4_vt.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(VT_SCRIPTS) $(TOP_FLOW_HOME)/vt_margin.mk \
+    $(PROJECT_HOME)/constraints/ufd_top.sdc $(TOP_CONFIG) $(foreach corner,ss tt ff,$(TOP_TILE_VIEWS)/ufd_tile_$(corner).lib)
 	$(call vt_swap,top,$<,$@,$(PROJECT_HOME)/constraints/ufd_top.sdc,$(TOP_REPORTS)/vt,$(TOP_THREADS))
 
 # ECO
