@@ -77,8 +77,9 @@ export SPARE_CLOCK = clk
 export PRE_CTS_TCL = $(TOP_HOME)/pre_cts.tcl
 # Levels of the tree above their leaf buffer that feed the stream inputs' clock gates. Three
 # levels took the registers 74 ps ahead of the mean arrival at SS, past the 62.5 ps that
-# port registers may stand from it.
-export TOP_STREAM_CLOCK_LEVELS ?= 2
+# port registers may stand from it, and two took them 59 ps ahead in one layout and 71.6 ps
+# in the next, so one level is taken.
+export TOP_STREAM_CLOCK_LEVELS ?= 1
 export POST_CTS_TCL = $(TOP_HOME)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
