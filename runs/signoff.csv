@@ -14,16 +14,16 @@ ufd_tile,synth_cells,24862
 ufd_tile,timed_endpoints,12948
 ufd_tile,wire_length_um,248826
 ufd_top,bench_round_cycles_max,202
-ufd_top,cell_area_um2,2091.09
+ufd_top,cell_area_um2,2208.4
 ufd_top,core_area_um2,97222.9
 ufd_top,die_area_um2,98249.1
 ufd_top,excepted_endpoints,1488
 ufd_top,exceptions,9
-ufd_top,hold_slack_ns,0.010592
+ufd_top,hold_slack_ns,0.011503
 ufd_top,max_delays_ns,11.25
 ufd_top,period_ns,1.25
-ufd_top,power_mw,15.0239
-ufd_top,setup_slack_ns,0.024392
-ufd_top,synth_cells,9073
+ufd_top,power_mw,15.0944
+ufd_top,setup_slack_ns,0.051986
+ufd_top,synth_cells,9503
 ufd_top,timed_endpoints,27694
-ufd_top,wire_length_um,234198
+ufd_top,wire_length_um,238435
