@@ -57,3 +57,7 @@ tile_aims_attempt3,24a137d,tile,GDS from the floorplan and whole sign-off withou
 tile_aims_attempt3_top,24a137d,top,final DEF on attempt 3's tile views; sign-off timing power routing equiv structure placement only (13 passed; 603 ECO hold buffers),+23.1 ps,0 ps,+13.4 ps,0,-,2013.6 um2
 reset_repair_tile,0969bfa,tile,GDS from an empty build folder (layout at 194a879) and whole sign-off with --record (SIGNOFF PASS 29; 0.707 mW; 30452 placed cells),+12.1 ps,0 ps,+7.3 ps,0,0,3926.0 um2
 reset_repair_top,0969bfa,top,GDS on the repaired tile's views and whole sign-off with --record (SIGNOFF PASS 30; every own check passed; flat setup +0.0 ps; 446 ECO hold buffers),+24.4 ps,0 ps,+10.6 ps,0,0,2091.1 um2
+stream_repair_top_first,ef0459e,top,GDS of the mended RTL; sign-off slack and electrical only (+9.0 ps at SS at the top alone on a stream port path; 762 ECO cells),+9.0 ps,0 ps,+12.7 ps,0,-,-
+stream_repair_top_second,be3392f,top,GDS with the stream port paths built for 100 ps less and the top's VT stage at 50 ps; whole sign-off fails clocks (stream registers 71.6 ps ahead of the mean arrival),+59.8 ps,0 ps,+12.4 ps,0,-,-
+stream_repair_tile,be3392f,tile,reset repair's GDS (sources unchanged) and whole sign-off with --record (SIGNOFF PASS 29; 0.707 mW),+12.1 ps,0 ps,+7.3 ps,0,0,3926.0 um2
+stream_repair_top,826f076,top,GDS from the floorplan with the stream gates one level above their leaves and whole sign-off with --record (SIGNOFF PASS 30; every own check passed; flat setup +16.2 ps; 398 ECO hold buffers; top-spares fails),+52.0 ps,0 ps,+11.5 ps,0,0,2208.4 um2
