@@ -118,3 +118,12 @@ Every part passed (``unit: PASS``, ``check-probes: 12 passed, 0 failed``,
 the tile's equivalence proof exit 0, the top's bench, coverage and mutants
 PASS, both early sign-off runs PARTIAL with nothing failed), in 15.8
 minutes.
+
+Run on the stream word and flat setup repair
+--------------------------------------------
+
+At commit 00fb76a ``.ci/run`` ran in a fresh clone with an empty ``HOME``
+on an idle machine. Every part passed (``unit: PASS`` with 28 top and 2
+tile tests, ``check-probes: 12 passed, 0 failed``, the tile's equivalence
+proof exit 0, the top's lock, design, bench, coverage and mutants PASS,
+both early sign-off runs PARTIAL with nothing failed), in 13.4 minutes.
