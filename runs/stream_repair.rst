@@ -30,7 +30,7 @@ Faults and causes
   shows the change equal to the version before it, and fails on a copy with
   one difference swapped.
 
-  The first layout of the mended RTL (at 3ab95bd) still read +9.0 ps at SS
+  The first layout of the mended RTL (at ef0459e) still read +9.0 ps at SS
   at the top alone on the same paths. Two hold buffers that the repairs put
   before ``offset_held[7]`` took 57 ps, and the threshold-voltage stage had
   spent the rest down to its 20 ps aim. Two changes to the flow followed:
@@ -82,7 +82,7 @@ layouts were made in turn, each from the stage that its change touched, on
    * - Layout
      - Change
      - Result
-   * - 1 (3ab95bd)
+   * - 1 (ef0459e)
      - mended RTL
      - +9.0 ps setup at SS at the top alone on ``syn2_data[20]`` to
        ``offset_held[7]``; slack and electrical checks only
@@ -100,7 +100,7 @@ layouts were made in turn, each from the stage that its change touched, on
 
 The top's third layout was made from the floorplan on and signed off at
 826f076; the tile was signed off again at be3392f, whose later commits
-change only the top's flow and the pending list's history. ``make
+change only the top's flow and the records. ``make
 signoff``'s steps ran one by one::
 
   SIGNOFF PASS ufd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record
