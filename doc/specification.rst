@@ -265,11 +265,12 @@ wait and the window has not converged, the sequencer finishes the loop in
 progress and then issues DROP in place of the next growth command. That
 drop is *forced*: it commits whatever the pointers and parities give,
 raises the sticky overrun flag (``corr_overrun`` and ring status), and marks
-the correction packet. A stream is never stalled. At most 3 rounds can close
-in one burst (one for each round slot), so the queue does not overflow at
-one round per 800 cycles; a
-tile that sees a push into a full queue sets its sticky ``queue_overflow``
-status bit.
+the correction packet. A stream is never stalled. With the boards in step,
+at most 3 rounds close in one burst (one for each round slot), so the queue
+does not overflow at one round per 800 cycles. Words of boards that have
+lost step can close three rounds each in quick succession and overflow it.
+A tile that sees a push into a full queue sets its sticky
+``queue_overflow`` status bit.
 
 Command and flag round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,7 +409,7 @@ bits.
      - tile round queue
 
 A round's last word therefore reaches every tile as detector bits in 3
-cycles, within the limit of 6. Two cases take longer:
+cycles, within the limit of 6. Three cases take longer:
 
 - Rounds that close in one burst leave the detector register one a cycle,
   oldest first, so each older round still waiting adds a cycle. Five
@@ -416,6 +417,9 @@ cycles, within the limit of 6. Two cases take longer:
 - The first words after a core reset wait one cycle in the stream input
   registers while the oldest tag becomes the base, so a round closed by
   them reaches the tiles in 4 cycles.
+- A word that waits in the stream input registers behind an advance, which
+  only a board that has lost step brings about, reaches the tiles later by
+  its wait, so its round can take more than 6 cycles.
 
 A round closed at its deadline has no last word, and only its order and
 bits are checked. The history SRAM is written in cycle 2 with
